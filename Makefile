@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 BUILD ?= build
 
-include tools/tools.mk
+include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help

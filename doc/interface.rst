@@ -680,16 +680,77 @@ Requests that meet
 Stepping B0
 -----------
 
-Stepping B0 changes the two rules below. Everything else is as in A0.
+Stepping B0 changes the two rules below and nothing else. A0 behaves as the
+rest of this manual says, and every A0 test holds in B0 with ``EPOCH`` equal
+to the epoch of every entry that is filled.
 
-An extent whose matching way holds an ``epoch`` different from ``EPOCH[7:0]``
-is a miss. It sends a miss request and no header, counts in ``MISS_COUNT``,
-sets ``STATUS.MISS`` and sets ``miss`` in its write's completion. The way
-stays valid, and a fill of the same key writes that way, as under Map entries
-and fills. A descriptor accepted after the response to a register read that
-follows an ``EPOCH`` write is looked up against the new value. For
-descriptors already in the block at the write the order is free.
+Epoch hit rule
+~~~~~~~~~~~~~~
 
-``STATUS`` bit 2 is RESIDUE. It is set by every sub-acknowledgment that fails
-the residue check and is cleared by writing 1 to it, like the other
-``STATUS`` bits.
+An extent whose key matches a valid way is a hit only if that way's
+``epoch`` (data word bits [126:119]) equals ``EPOCH[7:0]``. Otherwise it is
+an epoch miss, which is handled exactly like a miss of the key.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - what
+     - for an epoch miss
+   * - miss request
+     - sent on ``cfg_out_``, in order with the other miss requests, with the
+       extent's key, tag and index
+   * - replica headers
+     - none for this extent
+   * - counters and status
+     - ``MISS_COUNT`` counts it and ``STATUS.MISS`` is set; ``HIT_COUNT``
+       does not count it
+   * - completion
+     - the write's ``miss`` bit is set, and the write completes as for any
+       miss
+   * - the matching way
+     - stays valid with its old data
+
+A fill of the same key after an epoch miss writes the way that already holds
+the key, whatever way the fill packet names (Map entries and fills). The
+entry then carries the fill's epoch, so lookups hit again once that epoch
+equals ``EPOCH``. A fill never leaves a key in two ways.
+
+The compare reads ``EPOCH`` in the cycle of the extent's tag compare. A write
+to ``EPOCH`` takes effect at the clock edge that ends the cycle in which the
+configuration block executes it. An extent compared in that cycle or earlier
+uses the old value, and an extent compared later uses the new one. At the
+ports this means that every descriptor accepted after the response to a
+register read that follows the ``EPOCH`` write is looked up against the new
+value. For the extents of descriptors already in the block at the write, the
+order is free, and each such extent uses either the old or the new value.
+
+Sticky residue bit
+~~~~~~~~~~~~~~~~~~
+
+``STATUS`` bit 2 is RESIDUE. In A0 it reads 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event
+     - RESIDUE
+   * - sub-acknowledgment that fails the residue check
+     - set, at the clock edge at which ``RESIDUE_COUNT`` counts it
+   * - configuration write to ``STATUS`` with data bit 2 at 1
+     - cleared
+   * - configuration write to ``STATUS`` with data bit 2 at 0, or a write to
+       any other register
+     - unchanged
+   * - failing sub-acknowledgment and clearing write in the same cycle
+     - set, as for the other ``STATUS`` bits
+   * - ``rst_n``
+     - cleared, and reads 0 once the reset sweep has ended
+   * - ``ref_rst_n`` alone
+     - unchanged
+   * - ``STATUS`` read
+     - returned in data bit 2, with the other ``STATUS`` bits
+
+Traffic need not flow for the bit to be cleared or read: the bit is clocked
+in every cycle, so a clearing write takes effect while the block is idle.

@@ -728,10 +728,12 @@ Stepping B0
 -----------
 
 B0 carries two changes that are held out of A0. Each uses at most 30 gates,
-all taken from A0's spare cells. No cell is added or moved, the front-end
-layers and M1 stay identical, and V1 and above may change. Each change is a
-script run on the routed A0 database, proven equivalent to the changed RTL and
-signed off again. The B0 respin is not built yet.
+all taken from A0's spare cells. No cell is added, removed, resized or moved,
+the front-end layers and M1 stay identical, and V1 and above may change. Each
+change is a script run on the routed A0 database, proven equivalent to the
+changed RTL and signed off again. The RTL of each change is a patch in
+``eco/``, and its behaviour at the ports is in the interface manual (Stepping
+B0).
 
 .. list-table::
    :header-rows: 1
@@ -742,39 +744,40 @@ signed off again. The B0 respin is not built yet.
      - logic added in B0
      - gates
    * - epoch hit rule
-     - The selected entry's epoch is registered at CMP and placed in every
-       header. The hit qualification register at RMP takes the CMP hit with
-       no logic between them, and the miss request, tracker increment,
-       message build, counters and completion status read only that
-       register. The EPOCH flops stand beside it, and their read path to
-       ``rpe_config`` is buffered in A0.
-     - 8-bit compare of the entry's epoch with EPOCH, and its result ANDed
-       into the register's input
-     - 17
+     - The selected entry's epoch enters the RMP register ``remap_q`` and is
+       placed in every header. The RMP hit register ``hit_q`` takes the CMP
+       hit with no logic between them, and the miss request, tracker
+       increment, message build, counters and completion status read only
+       that register. The EPOCH flops stand beside it.
+     - 8 XNOR2 comparing the entry's epoch at the ``remap_q`` inputs with
+       the EPOCH flops' inverted outputs, a NOR2, NAND2 and NOR2 tree of 4,
+       2 and 1 gates, and an AO22 that ANDs the result with the CMP hit
+       ahead of ``hit_q``
+     - 16
    * - sticky residue bit
-     - STATUS has write-one-to-clear bits, so its write strobe, write data and
-       read select exist. Bit 2 reads 0. The residue mismatch pulse already
-       reaches ``RESIDUE_COUNT`` in ``rpe_config``.
-     - a spare flop beside the STATUS logic, set by the pulse, cleared by a
-       write of 1 to bit 2 and by reset, ORed into read data bit 2
-     - 1 flop and about 10
+     - STATUS has write-one-to-clear bits. Its read select
+       (``status_select``), write strobe (``status_write``) and read data
+       (``read_data``) are kept nets of ``rpe_config``. Bit 2 reads 0. The
+       residue mismatch pulse is registered in ``event_pulses[5]`` for
+       ``RESIDUE_COUNT``.
+     - a spare flop, whose next state is the pulse, or its own value
+       without a clearing write, and 0 in reset (two inverters, two NAND2
+       and an AOI22), and an AO22 that ORs it, with the read select, into
+       read data bit 2
+     - 1 flop and 6
 
-The RMP hit register has no reset, since the stage's valid bit qualifies
-it, so nothing stands between it and the CMP hit in A0. The epoch compare
-uses 8 XOR or XNOR gates, a NAND and NOR tree of 4, 2 and 1
-gates, an inverter and the final gate, 17 in all. It takes them from the three
-spare clusters nearest the RMP hit register, which stand within 10.2 um of it
-in the routed A0 layout. The behaviour of both changes at the ports is in the interface
-manual (Stepping B0).
+The RMP hit register has no reset, since the stage's valid bit qualifies it,
+so nothing stands between it and the CMP hit in A0. The added compare lies on
+the CMP stage's path from the data macros, so the A0 flow leaves extra setup
+slack at the ``remap_q`` epoch inputs and at ``hit_q`` (Timing budgets).
 
 The A0 layout keeps three rules so that B0 can be made. Spare flops take
 their clock only from ungated ``clk`` leaves, so the sticky bit is clocked in
-every cycle. The EPOCH flops are kept beside the RMP hit register by a
-placement group. Signal routing starts at M2, so the nets that B0 cuts (the
-CMP hit into the RMP hit register, read data bit 2 into the response
-register, and each tie on a spare input) carry no M1 wire, and each spare pin
-is reached through its own V1 with its own M2 stub. The spare check confirms
-these rules on the routed database before A0 is frozen.
+every cycle. The EPOCH flops are placed beside the RMP hit register. Signal
+routing starts at M2, so the nets that B0 cuts (the CMP hit into the RMP hit
+register, read data bit 2 into the response registers, and each tie on a
+spare input) carry no M1 wire, and each spare pin is reached through its own
+V1 with its own M2 stub.
 
 Test, scan and spares
 ---------------------

@@ -159,9 +159,12 @@ module rpe_config (
   logic       status_drop;
   logic       status_miss;
   logic       status_cfg_error;
-  logic       status_write;
+  // The B0 respin taps these three nets, so they are kept under their names.
+  (* keep *) logic status_select;
+  (* keep *) logic status_write;
 
-  assign status_write = register_write & (address == ADDRESS_STATUS);
+  assign status_select = (address == ADDRESS_STATUS);
+  assign status_write = register_write & status_select;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -212,7 +215,7 @@ module rpe_config (
   end
 
   // read data
-  logic [31:0] read_data;
+  (* keep *) logic [31:0] read_data;
 
   always_comb begin
     read_data = '0;
@@ -226,7 +229,7 @@ module rpe_config (
       read_data = {24'b0, timeout_limit};
     end else if (address == ADDRESS_EPOCH) begin
       read_data = {24'b0, epoch};
-    end else if (address == ADDRESS_STATUS) begin
+    end else if (status_select) begin
       read_data = {27'b0, status_cfg_error, status_miss, 1'b0, status_drop, status_timeout};
     end else if (address == ADDRESS_TIME) begin
       read_data = {24'b0, coarse_time};
