@@ -688,7 +688,7 @@ Epoch hit rule
 ~~~~~~~~~~~~~~
 
 An extent whose key matches a valid way is a hit only if that way's
-``epoch`` (data word bits [126:119]) equals ``EPOCH[7:0]``. Otherwise it is
+``epoch`` (data word bits [127:120]) equals ``EPOCH[7:0]``. Otherwise it is
 an epoch miss, which is handled exactly like a miss of the key.
 
 .. list-table::
@@ -716,8 +716,8 @@ the key, whatever way the fill packet names (Map entries and fills). The
 entry then carries the fill's epoch, so lookups hit again once that epoch
 equals ``EPOCH``. A fill never leaves a key in two ways.
 
-The compare reads ``EPOCH`` in the cycle of the extent's tag compare. A write
-to ``EPOCH`` takes effect at the clock edge that ends the cycle in which the
+The compare reads ``EPOCH`` in the cycle after the extent's tag compare, as the
+extent enters the remap stage. A write to ``EPOCH`` takes effect at the clock edge that ends the cycle in which the
 configuration block executes it. An extent compared in that cycle or earlier
 uses the old value, and an extent compared later uses the new one. At the
 ports this means that every descriptor accepted after the response to a

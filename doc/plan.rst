@@ -749,8 +749,8 @@ B0).
        hit with no logic between them, and the miss request, tracker
        increment, message build, counters and completion status read only
        that register. The EPOCH flops stand beside it.
-     - 8 XNOR2 comparing the entry's epoch at the ``remap_q`` inputs with
-       the EPOCH flops' inverted outputs, a NOR2, NAND2 and NOR2 tree of 4,
+     - 8 XNOR2 comparing the entry's epoch in the CMP register with the
+       EPOCH flops' inverted outputs, a NOR2, NAND2 and NOR2 tree of 4,
        2 and 1 gates, and an AO22 that ANDs the result with the CMP hit
        ahead of ``hit_q``
      - 16
@@ -767,9 +767,10 @@ B0).
      - 1 flop and 6
 
 The RMP hit register has no reset, since the stage's valid bit qualifies it,
-so nothing stands between it and the CMP hit in A0. The added compare lies on
-the CMP stage's path from the data macros, so the A0 flow leaves extra setup
-slack at the ``remap_q`` epoch inputs and at ``hit_q`` (Timing budgets).
+so nothing stands between it and the CMP hit in A0. The compare starts at the
+CMP registers (``compare_hit`` and the epoch bits of ``compare_entry``) and at
+the EPOCH flops and ends at ``hit_q``, so it adds five gate levels to a
+register-to-register path that holds no other logic.
 
 The A0 layout keeps three rules so that B0 can be made. Spare flops take
 their clock only from ungated ``clk`` leaves, so the sticky bit is clocked in

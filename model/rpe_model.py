@@ -17,6 +17,7 @@ LAPS = 512
 CREDIT_LIMIT = 511
 TIMEOUT_LIMIT = 240
 BLOCK_ID = 0x59525045
+STEPPINGS = ("A0", "B0")
 
 DESCRIPTOR_FIELDS = (
     ("cookie", 127, 80),
@@ -308,6 +309,8 @@ class Write:
 
 class ReplicaEngine:
     def __init__(self, join_entries=256, stepping="A0"):
+        if stepping not in STEPPINGS:
+            raise ValueError(f"stepping {stepping!r} is not one of {STEPPINGS}")
         self.join_entries = join_entries
         self.stepping = stepping
         self.reset()
@@ -411,7 +414,23 @@ class ReplicaEngine:
         for packet in fill_packets(key, way, entry, valid):
             self.configure(packet)
 
+    # A packet and a sub-acknowledgment whose events reach the registers at one edge.
+    # A read in that cycle returns the value before the edge, and the event wins over
+    # a clearing write.
+    def same_cycle(self, packet, word):
+        self.configure(packet)
+        return self.acknowledge(word)
+
     # writes
+
+    def lookup(self, key):
+        entry = self.map.lookup(key)
+        if entry is None:
+            return None
+        # epoch hit rule
+        if self.stepping == "B0" and bits(entry, 127, 120) != self.epoch:
+            return None
+        return entry
 
     def allocate(self):
         for _ in range(TABLE_ENTRIES):
@@ -434,9 +453,7 @@ class ReplicaEngine:
         extents = split(word)
 
         for extent in extents:
-            entry = self.map.lookup(extent.key)
-            if entry is not None and self.stepping == "B0" and bits(entry, 127, 120) != self.epoch:
-                entry = None
+            entry = self.lookup(extent.key)
             if entry is None:
                 self.count("MISS_COUNT")
                 self.flag("MISS")

@@ -11,6 +11,7 @@ from rpe_model import (
     RESIDUE_REFLECTED,
     STATUS_BITS,
     ReplicaEngine,
+    acknowledgment,
     acknowledgment_for,
     completion,
     crc_register,
@@ -25,6 +26,7 @@ from rpe_model import (
     read_response,
     reflect,
     register_read,
+    register_write,
     split,
     unpack,
 )
@@ -50,6 +52,10 @@ def sent(model):
 
 def flipped(word, bit):
     return word ^ (1 << bit)
+
+
+def status(model):
+    return model.read_register(REGISTERS["STATUS"])
 
 
 class CrcTest(unittest.TestCase):
@@ -362,17 +368,133 @@ class MapTest(unittest.TestCase):
         self.assertEqual(model.map.valid[0], [False] * 4)
 
 
-class SteppingTest(unittest.TestCase):
-    def test_b0_epoch_and_residue(self):
-        model = engine(stepping="B0")
-        model.fill(map_key(VOLUME, 1), 0, map_entry(4, [(8, 0)]))
-        tag = model.submit(one_block(1))
-        self.assertEqual(model.cfg_out, [miss_request(tag, 0, map_key(VOLUME, 1))])
-        model.write_register(REGISTERS["EPOCH"], 4)
-        model.submit(one_block(1))
-        self.assertEqual(len(model.headers), 1)
-        model.acknowledge(flipped(acknowledgment_for(model.headers[0]), 40))
-        self.assertEqual(model.status & 1 << STATUS_BITS["RESIDUE"], 1 << STATUS_BITS["RESIDUE"])
+class EpochTest(unittest.TestCase):
+    def setUp(self):
+        self.model = engine(stepping="B0")
+        self.key = map_key(VOLUME, 0x31)
+        self.entry = map_entry(4, [(8, 0x10), (9, 0x20)])
+        self.model.fill(self.key, 2, self.entry)
+        self.model.write_register(REGISTERS["EPOCH"], 5)
+
+    def test_epoch_miss(self):
+        model = self.model
+        tag = model.submit(one_block(0x31, cookie=0x42, flags=0x6))
+        self.assertEqual(model.cfg_out, [miss_request(tag, 0, self.key)])
+        self.assertEqual(model.headers, [])
+        self.assertEqual(model.completions, [completion(0x42, 0x6, miss=True)])
+        self.assertEqual((model.counters["HIT_COUNT"], model.counters["MISS_COUNT"]), (0, 1))
+        self.assertEqual(status(model), 1 << STATUS_BITS["MISS"])
+        self.assertEqual(model.map.valid[0x31], [False, False, True, False])
+        self.assertEqual(model.map.lookup(self.key), self.entry)
+
+    def test_matching_epoch_hits(self):
+        model = self.model
+        model.write_register(REGISTERS["EPOCH"], 0x104)
+        tag = model.submit(one_block(0x31, cookie=0x43, flags=0x1))
+        self.assertEqual(model.cfg_out, [])
+        self.assertEqual([(h["node"], h["epoch"], h["write_tag"]) for h in sent(model)], [(8, 4, tag), (9, 4, tag)])
+        for word in model.headers:
+            model.acknowledge(acknowledgment_for(word))
+        self.assertEqual(model.completions, [completion(0x43, 0x1)])
+        self.assertEqual((model.counters["HIT_COUNT"], model.counters["MISS_COUNT"]), (1, 0))
+
+    def test_miss_requests_in_extent_order(self):
+        model = self.model
+        model.fill(map_key(VOLUME, 0x32), 0, map_entry(5, [(10, 0)]))
+        model.fill(map_key(VOLUME, 0x34), 1, map_entry(5, []))
+        tag = model.submit(descriptor(volume=VOLUME, length=4 * 2048 - 1, lba=0x31 * 2048))
+        self.assertEqual(model.cfg_out, [miss_request(tag, 0, self.key), miss_request(tag, 2, map_key(VOLUME, 0x33))])
+        self.assertEqual([(h["node"], h["extent"]) for h in sent(model)], [(10, 1)])
+        self.assertEqual((model.counters["HIT_COUNT"], model.counters["MISS_COUNT"]), (2, 2))
+
+    def test_refill_after_epoch_miss(self):
+        model = self.model
+        model.submit(one_block(0x31))
+        refilled = map_entry(5, [(11, 0x30)])
+        model.fill(self.key, 0, refilled)
+        self.assertEqual(model.map.valid[0x31], [False, False, True, False])
+        self.assertEqual(model.map.entries[0x31][2], refilled)
+        model.submit(one_block(0x31))
+        self.assertEqual([(h["node"], h["epoch"]) for h in sent(model)], [(11, 5)])
+        self.assertEqual(len(model.cfg_out), 1)
+
+    def test_a0_ignores_epoch(self):
+        model = engine()
+        model.fill(self.key, 2, self.entry)
+        model.write_register(REGISTERS["EPOCH"], 5)
+        model.submit(one_block(0x31))
+        self.assertEqual([h["epoch"] for h in sent(model)], [4, 4])
+        self.assertEqual(model.cfg_out, [])
+
+    def test_unknown_stepping(self):
+        with self.assertRaises(ValueError):
+            ReplicaEngine(stepping="B1")
+
+
+class ResidueTest(unittest.TestCase):
+    RESIDUE = 1 << STATUS_BITS["RESIDUE"]
+
+    def setUp(self):
+        self.model = engine(stepping="B0")
+        self.bad = flipped(acknowledgment(5, 0, 7, GENERATION), 90)
+
+    def test_set_by_failed_residue(self):
+        model = self.model
+        self.assertEqual(model.acknowledge(self.bad), "residue")
+        self.assertEqual(model.counters["RESIDUE_COUNT"], 1)
+        self.assertEqual(status(model), self.RESIDUE)
+        self.assertEqual(model.acknowledge(self.bad), "residue")
+        self.assertEqual(status(model), self.RESIDUE)
+
+    def test_cleared_by_write_of_bit_two(self):
+        model = self.model
+        model.acknowledge(self.bad)
+        model.write_register(REGISTERS["STATUS"], 0xFFFFFFFB)
+        for address in (0x00, 0x01, 0x02, 0x03, 0x05, 0x06, 0x0D):
+            model.write_register(address, 1 << 2 | 0x100)
+        self.assertEqual(status(model), self.RESIDUE)
+        model.write_register(REGISTERS["STATUS"], 0x4)
+        self.assertEqual(status(model), 0)
+
+    def test_event_wins_over_clear(self):
+        model = self.model
+        model.acknowledge(self.bad)
+        self.assertEqual(model.same_cycle(register_write(REGISTERS["STATUS"], 0x1F), self.bad), "residue")
+        self.assertEqual(status(model), self.RESIDUE)
+        model.write_register(REGISTERS["STATUS"], 0x4)
+        self.assertEqual(model.same_cycle(register_write(REGISTERS["STATUS"], 0x4), self.bad), "residue")
+        self.assertEqual(status(model), self.RESIDUE)
+
+    def test_read_in_event_cycle(self):
+        model = self.model
+        model.same_cycle(register_read(REGISTERS["STATUS"], 9), self.bad)
+        self.assertEqual(model.cfg_out, [read_response(REGISTERS["STATUS"], 9, 0)])
+        self.assertEqual(status(model), self.RESIDUE)
+
+    def test_with_other_bits(self):
+        model = self.model
+        model.configure(0x03 << 56)
+        model.acknowledge(self.bad)
+        model.acknowledge(acknowledgment(5, 0, 7, GENERATION))
+        self.assertEqual(status(model), 0b10110)
+        model.write_register(REGISTERS["STATUS"], 0b10010)
+        self.assertEqual(status(model), self.RESIDUE)
+
+    def test_cleared_by_reset(self):
+        model = self.model
+        model.acknowledge(self.bad)
+        model.reset()
+        self.assertEqual(status(model), 0)
+        self.assertEqual(model.counters["RESIDUE_COUNT"], 0)
+
+    def test_a0_reads_zero(self):
+        model = engine()
+        self.assertEqual(model.acknowledge(self.bad), "residue")
+        self.assertEqual(model.counters["RESIDUE_COUNT"], 1)
+        self.assertEqual(status(model), 0)
+        model.write_register(REGISTERS["STATUS"], 0x4)
+        model.same_cycle(register_write(REGISTERS["STATUS"], 0x4), self.bad)
+        self.assertEqual(status(model), 0)
 
 
 if __name__ == "__main__":

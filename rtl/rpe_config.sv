@@ -159,7 +159,8 @@ module rpe_config (
   logic       status_drop;
   logic       status_miss;
   logic       status_cfg_error;
-  // The B0 respin taps these three nets, so they are kept under their names.
+  // The B0 respin taps status_select, status_write and read_data, so all three are
+  // kept under their names.
   (* keep *) logic status_select;
   (* keep *) logic status_write;
 

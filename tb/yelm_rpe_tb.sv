@@ -14,6 +14,9 @@ module yelm_rpe_tb;
   localparam int SWEEP_MIN = 256;
   localparam int SWEEP_MAX = 270;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam int EVENT_LATENCY = 16;
+  localparam int MEET_FIRST = -4;
+  localparam int MEET_LAST = 12;
 
   localparam int CHECK_NONE = 0;
   localparam int CHECK_MODEL = 1;
@@ -94,6 +97,7 @@ module yelm_rpe_tb;
 
   // run control
   string  test_name = "workload";
+  string  stepping_name = "a0";
   int     seed = 1;
   int     errors = 0;
   longint cycle = 0;
@@ -123,6 +127,17 @@ module yelm_rpe_tb;
   int          timeout_ticks = 200;
   longint      timeout_cycle = 0;
   logic [31:0] epoch_word = '0;
+  bit          stepping_b0 = 1'b0;
+  int          epoch_mix = 0;
+  logic [7:0]  epoch_value [$];
+  longint      epoch_written [$];
+  longint      epoch_settled [$];
+  longint      residue_seen_cycle = -1000;
+  longint      residue_clear_cycle = -1000;
+  bit          residue_clear_open = 1'b0;
+  logic [4:0]  status_probe = '0;
+  int          status_probes = 0;
+  longint      cfg_last_accept = 0;
   logic [4:0]  status_set = '0;
   logic [4:0]  status_maybe = '0;
   logic [31:0] count_hit = '0;
@@ -503,7 +518,17 @@ module yelm_rpe_tb;
             hit = 1'b1;
             entry = history_data[set][i][w];
           end
-        scratch_add(hit, entry);
+        if (!stepping_b0) begin
+          scratch_add(hit, entry);
+          continue;
+        end
+
+        // each possible EPOCH value
+        for (int k = 0; k < epoch_value.size(); k++) begin
+          if (k > 0 && epoch_written[k] + 1 > cycle) continue;
+          if (k < epoch_value.size() - 1 && epoch_settled[k + 1] < write_accept[slot]) continue;
+          scratch_add(hit && entry.epoch == epoch_value[k], entry);
+        end
       end
     endfunction
 
@@ -954,6 +979,7 @@ module yelm_rpe_tb;
                       id, a.lap, a.node, a.generation, ack_intact(data), entry_live[id], entry_lap[id], entry_node[id], possibly_expired(id)));
       if (!ack_intact(data)) begin
         count_residue++;
+        if (stepping_b0) residue_event();
         return;
       end
       if (a.generation == generation && entry_live[id] && entry_lap[id] == a.lap && entry_node[id] == a.node) begin
@@ -1153,6 +1179,68 @@ module yelm_rpe_tb;
       if (write_done[slot]) try_finalize(slot);
     endfunction
 
+    // stepping B0 register model
+
+    function void epoch_restart();
+      epoch_value.delete();
+      epoch_written.delete();
+      epoch_settled.delete();
+      epoch_value.push_back(8'd0);
+      epoch_written.push_back(cycle);
+      epoch_settled.push_back(cycle);
+    endfunction
+
+    function void epoch_write(logic [7:0] value);
+      // drop values no write can read
+      while (epoch_value.size() > 1 && epoch_settled[1] != NEVER) begin
+        bit needed;
+        needed = 1'b0;
+        foreach (active_slots[i])
+          if (write_accept[active_slots[i]] <= epoch_settled[1]) needed = 1'b1;
+        if (needed) break;
+        void'(epoch_value.pop_front());
+        void'(epoch_written.pop_front());
+        void'(epoch_settled.pop_front());
+      end
+      epoch_value.push_back(value);
+      epoch_written.push_back(cycle);
+      epoch_settled.push_back(NEVER);
+    endfunction
+
+    // writes settled by a later read
+    function void settle_writes(longint read_accepted);
+      for (int k = 0; k < epoch_value.size(); k++)
+        if (epoch_settled[k] == NEVER && epoch_written[k] < read_accepted) epoch_settled[k] = cycle;
+      if (residue_clear_open && residue_clear_cycle < read_accepted) residue_clear_open = 1'b0;
+    endfunction
+
+    function logic [7:0] map_epoch(logic [7:0] value);
+      return stepping_b0 ? epoch_word[7:0] : value;
+    endfunction
+
+    // A failure is taken to reach STATUS within EVENT_LATENCY cycles of its acceptance,
+    // and a clearing write before the response of the next read. Outcomes that depend
+    // on the order inside those windows are masked until a quiet read settles them.
+    function void residue_event();
+      int k;
+      residue_seen_cycle = cycle;
+      status_set[2] = 1'b1;
+      status_maybe[2] = residue_clear_open;
+      k = 0;
+      foreach (read_address[i])
+        if (read_address[i] == REG_STATUS && read_check[i] == CHECK_MODEL) begin
+          read_status_maybe[k][2] = 1'b1;
+          k++;
+        end
+    endfunction
+
+    function void residue_clear();
+      status_maybe[2] = residue_seen_cycle + EVENT_LATENCY >= cycle;
+      status_set[2] = 1'b0;
+      residue_clear_cycle = cycle;
+      residue_clear_open = 1'b1;
+    endfunction
+
     // configuration
 
     function void register_write(logic [7:0] address, logic [31:0] data);
@@ -1174,10 +1262,12 @@ module yelm_rpe_tb;
         end
         REG_EPOCH: begin
           epoch_word = data;
+          epoch_write(data[7:0]);
         end
         REG_STATUS: begin
           status_set = status_set & ~{data[4:3], 1'b0, data[1:0]};
           status_maybe = status_maybe & ~{data[4:3], 1'b0, data[1:0]};
+          if (stepping_b0 && data[2]) residue_clear();
         end
         default: ;
       endcase
@@ -1195,6 +1285,7 @@ module yelm_rpe_tb;
 
     function void accept_cfg(logic [63:0] data, int check, logic [31:0] expected);
       trace($sformatf("cfg_in %h", data));
+      cfg_last_accept = cycle;
       case (data[63:56])
         CFG_WRITE: register_write(data[55:48], data[31:0]);
         CFG_READ: begin
@@ -1207,7 +1298,8 @@ module yelm_rpe_tb;
             read_expect.push_back(register_value(data[55:48]));
           end else if (check == CHECK_MODEL && data[55:48] == REG_STATUS) begin
             read_expect.push_back({27'd0, status_set});
-            read_status_maybe.push_back(status_maybe);
+            if (stepping_b0 && residue_seen_cycle + EVENT_LATENCY >= cycle) read_status_maybe.push_back(status_maybe | 5'b00100);
+            else read_status_maybe.push_back(status_maybe);
           end else begin
             read_expect.push_back(expected);
           end
@@ -1281,6 +1373,11 @@ module yelm_rpe_tb;
         fail($sformatf("read response address %h tag %h, expected address %h tag %h", data[55:48], data[47:32], address, tag));
         return;
       end
+      settle_writes(early_cycle);
+      if (address == REG_STATUS) begin
+        status_probe = value[4:0];
+        status_probes++;
+      end
       if (check == CHECK_VALUE) begin
         if (value !== expected) fail($sformatf("register %h reads %h, expected %h", address, value, expected));
         return;
@@ -1295,6 +1392,12 @@ module yelm_rpe_tb;
           mask = ~{27'd0, read_status_maybe.pop_front()};
           if ((value & mask) !== (expected & mask))
             fail($sformatf("STATUS reads %h, expected %h (mask %h)", value, expected, mask));
+          // quiet read settles RESIDUE
+          if (stepping_b0 && status_maybe[2] && residue_clear_cycle < early_cycle &&
+              residue_seen_cycle + EVENT_LATENCY < early_cycle) begin
+            status_set[2] = value[2];
+            status_maybe[2] = 1'b0;
+          end
         end
         REG_TIME: begin
           if (time_known && value[7:0] != time_last) begin
@@ -1381,6 +1484,8 @@ module yelm_rpe_tb;
       timeout_ticks = 200;
       timeout_cycle = cycle;
       epoch_word = '0;
+      epoch_restart();
+      residue_clear_open = 1'b0;
       status_set = '0;
       status_maybe = '0;
       count_hit = '0;
@@ -1717,13 +1822,33 @@ module yelm_rpe_tb;
     endfunction
 
     function entry_t random_entry(int count);
-      return make_entry(count, rand_range(0, 127), rand_range(0, 127), rand_range(0, 127),
-                        rand32(), rand32(), rand32(), 8'(rand32()));
+      entry_t entry;
+      entry = make_entry(count, rand_range(0, 127), rand_range(0, 127), rand_range(0, 127),
+                         rand32(), rand32(), rand32(), 8'(rand32()));
+      if (stepping_b0) entry.epoch = chance(epoch_mix) ? epoch_word[7:0] ^ 8'h5A : epoch_word[7:0];
+      return entry;
+    endfunction
+
+    // A completed write may still owe a miss request for an extent that could also have
+    // hit an entry of count 0. Once the ports are quiet, no request is coming.
+    function bit write_expects_output(int slot);
+      if (!write_done[slot]) return 1'b1;
+      for (int x = 0; x < write_extents[slot]; x++) begin
+        if (extent_miss_seen[slot][x]) continue;
+        load_choices(slot, x);
+        if (extent_header_seen[slot][x]) begin
+          if (x == write_header_extent[slot] && scratch_headers(1'b0) > write_header_replica[slot]) return 1'b1;
+          continue;
+        end
+        if (scratch_headers(1'b1) > 0 || !scratch_any(3)) return 1'b1;
+      end
+      return 1'b0;
     endfunction
 
     function bit outputs_busy();
       if (desc_queue.size() > 0 || desc_active || cfg_queue.size() > 0 || cfg_active) return 1'b1;
-      if (read_address.size() > 0 || active_slots.size() > 0) return 1'b1;
+      if (read_address.size() > 0) return 1'b1;
+      foreach (active_slots[i]) if (write_expects_output(active_slots[i])) return 1'b1;
       if (pool_data.size() > 0 || direct_data.size() > 0 || late_data.size() > 0 || ack_active) return 1'b1;
       if (rep_valid === 1'b1 || host_cpl_valid === 1'b1 || cfg_out_valid === 1'b1) return 1'b1;
       return 1'b0;
@@ -2152,13 +2277,13 @@ module yelm_rpe_tb;
       transport_defaults();
 
       // node orders (A,B)(A,B), (A,B,C)(B,C,A) and one node three times
-      fill(map_key(12'd8, 29'd0), 0, 1'b1, make_entry(2, 5, 9, 0, rand32(), rand32(), 0, 8'd1));
-      fill(map_key(12'd8, 29'd1), 0, 1'b1, make_entry(2, 5, 9, 0, rand32(), rand32(), 0, 8'd2));
-      fill(map_key(12'd8, 29'd2), 0, 1'b1, make_entry(2, 5, 9, 0, rand32(), rand32(), 0, 8'd3));
-      fill(map_key(12'd8, 29'd3), 0, 1'b1, make_entry(3, 1, 2, 3, rand32(), rand32(), rand32(), 8'd4));
-      fill(map_key(12'd8, 29'd4), 0, 1'b1, make_entry(3, 2, 3, 1, rand32(), rand32(), rand32(), 8'd5));
-      fill(map_key(12'd8, 29'd5), 0, 1'b1, make_entry(3, 127, 127, 127, rand32(), rand32(), rand32(), 8'd6));
-      fill(map_key(12'd8, 29'd6), 0, 1'b1, make_entry(3, 0, 127, 0, 32'hFFFF_FFFF, 32'h0, 32'h8000_0000, 8'hFF));
+      fill(map_key(12'd8, 29'd0), 0, 1'b1, make_entry(2, 5, 9, 0, rand32(), rand32(), 0, map_epoch(8'd1)));
+      fill(map_key(12'd8, 29'd1), 0, 1'b1, make_entry(2, 5, 9, 0, rand32(), rand32(), 0, map_epoch(8'd2)));
+      fill(map_key(12'd8, 29'd2), 0, 1'b1, make_entry(2, 5, 9, 0, rand32(), rand32(), 0, map_epoch(8'd3)));
+      fill(map_key(12'd8, 29'd3), 0, 1'b1, make_entry(3, 1, 2, 3, rand32(), rand32(), rand32(), map_epoch(8'd4)));
+      fill(map_key(12'd8, 29'd4), 0, 1'b1, make_entry(3, 2, 3, 1, rand32(), rand32(), rand32(), map_epoch(8'd5)));
+      fill(map_key(12'd8, 29'd5), 0, 1'b1, make_entry(3, 127, 127, 127, rand32(), rand32(), rand32(), map_epoch(8'd6)));
+      fill(map_key(12'd8, 29'd6), 0, 1'b1, make_entry(3, 0, 127, 0, 32'hFFFF_FFFF, 32'h0, 32'h8000_0000, map_epoch(8'hFF)));
       wait_quiet();
       send(new_write(12'd8, 0, 40'd0, 2048 * 3));
       send(new_write(12'd8, 0, 40'd3 * 2048 + 5, 2048 * 4 - 10));
@@ -2183,7 +2308,7 @@ module yelm_rpe_tb;
         logic [28:0] chunk;
         logic [39:0] lba;
         chunk = 29'(rand32()) >> (code);
-        entry = make_entry(3, rand_range(0, 127), rand_range(0, 127), rand_range(0, 127), 32'hFFFF_FF00 | 32'(rand32() & 32'hFF), rand32(), rand32(), 8'(rand32()));
+        entry = make_entry(3, rand_range(0, 127), rand_range(0, 127), rand_range(0, 127), 32'hFFFF_FF00 | 32'(rand32() & 32'hFF), rand32(), rand32(), map_epoch(8'(rand32())));
         fill(map_key(12'(code + 100), chunk), code % 4, 1'b1, entry);
         wait_quiet();
         lba = (40'(chunk) << (11 + code)) + (40'(rand32()) & ((40'd1 << (11 + code)) - 1));
@@ -2191,9 +2316,10 @@ module yelm_rpe_tb;
         wait_quiet();
       end
 
-      // EPOCH does not change a hit in this stepping
+      // EPOCH changed before a lookup
       reg_write(REG_EPOCH, 32'h0000_00A7);
       send(new_write(12'd8, 0, 40'd4 * 2048 + 100, 50));
+      reg_read(REG_EPOCH);
       wait_quiet();
     endtask
 
@@ -2214,6 +2340,176 @@ module yelm_rpe_tb;
       set_generation();
       wait_quiet();
       check_registers();
+
+      status_meetings();
+      if (stepping_b0) residue_cases();
+      check_registers();
+    endtask
+
+    // event of a STATUS bit
+    function logic [127:0] status_event_ack(int bit_index);
+      logic [127:0] ack;
+      int flip;
+      ack = stray_ack();
+      if (bit_index == 2) begin
+        flip = rand_range(0, 127);
+        ack[flip] = !ack[flip];
+      end
+      return ack;
+    endfunction
+
+    // one event against one packet
+    task status_meeting(int bit_index, bit clear, int offset, output bit seen);
+      longint at;
+      int probes;
+      wait_quiet();
+      reg_write(REG_STATUS, 32'd1 << bit_index);
+      wait_quiet();
+      at = cycle + 8;
+      direct_data.push_back(status_event_ack(bit_index));
+      direct_when.push_back(at - 1);
+      if (clear) push_cfg(cfg_write(REG_STATUS, 32'd1 << bit_index), CHECK_NONE, '0, at + offset - 1);
+      else push_cfg(cfg_read(REG_STATUS, 16'(rand32())), CHECK_NONE, '0, at + offset - 1);
+      probes = status_probes;
+      wait_quiet();
+      if (ack_last_accept != at || cfg_last_accept != at + offset)
+        fail($sformatf("bench: STATUS meeting accepted at cycles %0d and %0d, planned %0d and %0d",
+                       ack_last_accept, cfg_last_accept, at, at + offset));
+      if (clear) begin
+        probes = status_probes;
+        reg_read(REG_STATUS, CHECK_NONE);
+        wait_quiet();
+      end
+      if (status_probes == probes) fail("bench: STATUS meeting got no read response");
+      seen = status_probe[bit_index];
+    endtask
+
+    // The event is placed against a read and against a clearing write at each offset.
+    // A read and a write accepted at the same offset are executed in the same cycle, so
+    // the first offset at which a read sees the event is the first at which a write comes
+    // after it. The write one offset earlier meets the event and must leave the bit set.
+    task status_meetings();
+      for (int bit_index = 1; bit_index <= 2; bit_index++) begin
+        bit seen [MEET_LAST - MEET_FIRST + 1];
+        bit kept [MEET_LAST - MEET_FIRST + 1];
+        int read_from;
+        int clear_from;
+        string pattern_seen;
+        string pattern_kept;
+        pattern_seen = "";
+        pattern_kept = "";
+        for (int offset = MEET_FIRST; offset <= MEET_LAST; offset++) begin
+          status_meeting(bit_index, 1'b0, offset, seen[offset - MEET_FIRST]);
+          status_meeting(bit_index, 1'b1, offset, kept[offset - MEET_FIRST]);
+          pattern_seen = {pattern_seen, seen[offset - MEET_FIRST] ? "1" : "0"};
+          pattern_kept = {pattern_kept, kept[offset - MEET_FIRST] ? "1" : "0"};
+        end
+        $display("STATUS bit %0d, event against a read at offsets %0d to %0d: %s, against a clearing write: %s",
+                 bit_index, MEET_FIRST, MEET_LAST, pattern_seen, pattern_kept);
+        if (bit_index == 2 && !stepping_b0) begin
+          foreach (seen[i])
+            if (seen[i] || kept[i]) begin
+              fail("STATUS bit 2 set in stepping A0");
+              break;
+            end
+          continue;
+        end
+
+        // one step in each sweep
+        read_from = MEET_LAST + 1;
+        clear_from = MEET_LAST + 1;
+        for (int i = MEET_LAST - MEET_FIRST; i >= 0; i--) begin
+          if (seen[i]) read_from = MEET_FIRST + i;
+          if (!kept[i]) clear_from = MEET_FIRST + i;
+        end
+        for (int i = 0; i <= MEET_LAST - MEET_FIRST; i++) begin
+          if (seen[i] != (MEET_FIRST + i >= read_from)) begin
+            fail($sformatf("STATUS bit %0d: reads around its event are not 0 and then 1 (%s)", bit_index, pattern_seen));
+            break;
+          end
+          if (kept[i] != (MEET_FIRST + i < clear_from)) begin
+            fail($sformatf("STATUS bit %0d: clearing writes around its event are not 1 and then 0 (%s)", bit_index, pattern_kept));
+            break;
+          end
+        end
+        if (read_from == MEET_FIRST || read_from > MEET_LAST || clear_from == MEET_FIRST || clear_from > MEET_LAST)
+          fail($sformatf("STATUS bit %0d: the sweep does not reach both outcomes", bit_index));
+        else if (clear_from == read_from - 1)
+          fail($sformatf("STATUS bit %0d: a clearing write in the cycle of its event left it clear", bit_index));
+        else if (clear_from != read_from)
+          fail($sformatf("STATUS bit %0d: a write at offset %0d comes after the event, a read only from offset %0d", bit_index, clear_from, read_from));
+      end
+      wait_quiet();
+      reg_write(REG_STATUS, 32'h0000_0006);
+      reg_read(REG_STATUS);
+      wait_quiet();
+    endtask
+
+    task residue_cases();
+      logic [31:0] epoch_now;
+      logic [31:0] timeout_now;
+
+      // set by a failure
+      reg_write(REG_STATUS, 32'h0000_001F);
+      reg_read(REG_STATUS);
+      wait_quiet();
+      direct_data.push_back(status_event_ack(2));
+      direct_when.push_back(0);
+      wait_quiet();
+      reg_read(REG_STATUS);
+      reg_read(REG_RESIDUE_COUNT);
+      wait_quiet();
+      direct_data.push_back(status_event_ack(1));
+      direct_when.push_back(0);
+      wait_quiet();
+      reg_read(REG_STATUS);
+
+      // writes that leave it set
+      epoch_now = {24'd0, epoch_word[7:0]};
+      timeout_now = 32'(timeout_ticks);
+      reg_write(REG_STATUS, 32'h0000_001B);
+      reg_read(REG_STATUS);
+      reg_write(REG_STATUS, 32'hFFFF_FFFB);
+      reg_read(REG_STATUS);
+      reg_write(REG_CONTROL, {16'd0, generation, 8'h05});
+      reg_write(REG_EPOCH, 32'h0000_0004);
+      reg_write(REG_EPOCH, epoch_now);
+      reg_write(REG_TIMEOUT, 32'h0000_0004);
+      reg_write(REG_TIMEOUT, timeout_now);
+      reg_write(REG_ID, 32'h0000_0004);
+      reg_write(REG_RESIDUE_COUNT, 32'h0000_0004);
+      reg_write(8'h06, 32'h0000_0004);
+      reg_write(8'h14, 32'h0000_0004);
+      reg_write(8'h84, 32'h0000_0004);
+      reg_read(REG_STATUS);
+      wait_quiet();
+
+      // clearing writes
+      reg_write(REG_STATUS, 32'h0000_0004);
+      reg_read(REG_STATUS);
+      direct_data.push_back(status_event_ack(2));
+      direct_when.push_back(0);
+      wait_quiet();
+      reg_read(REG_STATUS);
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+      reg_read(REG_STATUS);
+      wait_quiet();
+
+      // clear while idle (DR-8)
+      transport_defaults();
+      percent_corrupt = 30;
+      for (int i = 0; i < 12; i++) send(new_write(12'(40 + i % 4), 0, 40'h121 * 2048 + 40'(i), 3));
+      wait_quiet();
+      transport_defaults();
+      step(3000);
+      reg_read(REG_STATUS);
+      wait_quiet();
+      step(3000);
+      reg_write(REG_STATUS, 32'h0000_0004);
+      step(3000);
+      reg_read(REG_STATUS);
+      wait_quiet();
+      if (status_probe[2] !== 1'b0) fail("STATUS.RESIDUE not cleared by a write while the block was idle");
     endtask
 
     // the descriptor driver sends these writes while the run goes on
@@ -2790,6 +3086,7 @@ module yelm_rpe_tb;
       directed_fills();
       fill_workload_map(3);
       wait_quiet();
+      if (stepping_b0) epoch_mix = 15;
 
       // a fill and a lookup of its key, the lookup 0 to 40 cycles after the fill
       for (int delay = 0; delay <= 40; delay += (delay < 16 ? 1 : 8)) begin
@@ -2844,6 +3141,93 @@ module yelm_rpe_tb;
       power_up(200, 64);
       directed_extents();
       review_context();
+      if (stepping_b0) epoch_cases();
+    endtask
+
+    function entry_t entry_with_epoch(int count, logic [7:0] epoch);
+      entry_t entry;
+      entry = random_entry(count);
+      entry.epoch = epoch;
+      return entry;
+    endfunction
+
+    function void expect_lookups(logic [31:0] hits_before, logic [31:0] misses_before, int hits, int misses, string what);
+      if (count_hit - hits_before != 32'(hits) || count_miss - misses_before != 32'(misses))
+        fail($sformatf("bench: %s gave %0d hits and %0d misses, planned %0d and %0d",
+                       what, count_hit - hits_before, count_miss - misses_before, hits, misses));
+    endfunction
+
+    task epoch_cases();
+      logic [31:0] hits;
+      logic [31:0] misses;
+      logic [7:0] current;
+      logic [7:0] other;
+
+      // epochs one bit apart
+      reg_write(REG_EPOCH, 32'h0000_00C3);
+      reg_read(REG_EPOCH);
+      reg_write(REG_STATUS, 32'h0000_001F);
+      wait_quiet();
+      for (int b = 0; b < 8; b++)
+        fill(map_key(12'd76, 29'(b)), b % 4, 1'b1, entry_with_epoch(rand_range(1, 3), 8'hC3 ^ (8'd1 << b)));
+      fill(map_key(12'd76, 29'd8), 0, 1'b1, entry_with_epoch(3, 8'hC3));
+      fill(map_key(12'd76, 29'd9), 1, 1'b1, entry_with_epoch(0, 8'h43));
+      fill(map_key(12'd76, 29'd10), 2, 1'b1, entry_with_epoch(0, 8'hC3));
+      wait_quiet();
+      reg_read(REG_STATUS);
+      hits = count_hit;
+      misses = count_miss;
+      send(new_write(12'd76, 0, 40'd5, 2048 * 11 - 10));
+      wait_quiet();
+      expect_lookups(hits, misses, 2, 9, "epochs one bit from EPOCH");
+      check_registers();
+
+      // missed way keeps its data
+      reg_write(REG_EPOCH, 32'h0000_00C2);
+      reg_read(REG_EPOCH);
+      wait_quiet();
+      hits = count_hit;
+      misses = count_miss;
+      send(new_write(12'd76, 0, 40'd7, 2048 * 2 - 7));
+      wait_quiet();
+      expect_lookups(hits, misses, 1, 1, "EPOCH moved to the epoch of a missed entry");
+
+      // refill after an epoch miss
+      current = 8'h3C;
+      reg_write(REG_EPOCH, {24'd0, current});
+      reg_read(REG_EPOCH);
+      for (int w = 0; w < 4; w++)
+        fill(map_key(12'(80 + w), 29'h40), w, 1'b1, entry_with_epoch(rand_range(1, 3), w == 2 ? current ^ 8'h11 : current));
+      wait_quiet();
+      hits = count_hit;
+      misses = count_miss;
+      for (int w = 0; w < 4; w++) send(new_write(12'(80 + w), 0, 40'h40 * 2048 + 40'(w), 4));
+      wait_quiet();
+      expect_lookups(hits, misses, 3, 1, "set 0x40 before the refill");
+      fill(map_key(12'd82, 29'h40), 0, 1'b1, entry_with_epoch(3, current));
+      wait_quiet();
+      hits = count_hit;
+      misses = count_miss;
+      for (int w = 0; w < 4; w++) send(new_write(12'(80 + w), 0, 40'h40 * 2048 + 40'(10 + w), 4));
+      wait_quiet();
+      expect_lookups(hits, misses, 4, 0, "set 0x40 after the refill");
+      check_registers();
+
+      // EPOCH written in traffic
+      other = current ^ 8'h5A;
+      for (int c = 0; c < 8; c++)
+        fill(map_key(12'd77, 29'(c)), c % 4, 1'b1, entry_with_epoch(rand_range(0, 3), c % 2 == 0 ? current : other));
+      wait_quiet();
+      transport_defaults();
+      ack_delay_max = 20;
+      for (int i = 0; i < 160; i++) begin
+        if (i == 60) reg_write(REG_EPOCH, {24'd0, other});
+        if (i == 100) reg_read(REG_EPOCH);
+        send(new_write(12'd77, 0, 40'(rand_range(0, 5)) * 2048 + 40'(rand_range(0, 2047)), rand_range(1, 3000)));
+        step(rand_range(0, 3));
+      end
+      wait_quiet();
+      check_registers();
     endtask
 
     task review_context();
@@ -2898,7 +3282,7 @@ module yelm_rpe_tb;
       logic [7:0] old_generation;
       entry_t entry;
       transport_defaults();
-      entry = make_entry(1, 5, 0, 0, rand32(), 0, 0, 8'd3);
+      entry = make_entry(1, 5, 0, 0, rand32(), 0, 0, map_epoch(8'd3));
       fill(map_key(12'd33, 29'd1), 0, 1'b1, entry);
       wait_quiet();
       pulse_rst(4);
@@ -2943,7 +3327,7 @@ module yelm_rpe_tb;
       logic [40:0] key;
       transport_defaults();
       key = map_key(12'd35, 29'd14);
-      entry = make_entry(3, 4, 36, 59, rand32(), rand32(), rand32(), 8'd7);
+      entry = make_entry(3, 4, 36, 59, rand32(), rand32(), rand32(), map_epoch(8'd7));
       push_cfg(cfg_fill_key(key, 1, 1'b1));
       push_cfg(cfg_fill_data(0, entry));
       push_cfg(cfg_fill_data(1, entry));
@@ -2983,7 +3367,7 @@ module yelm_rpe_tb;
       wait_active();
       step(2);
       if (credits_since_reset != 1) fail($sformatf("%0d credits counted from the first cycle after the sweep", credits_since_reset));
-      fill(map_key(12'd34, 29'd3), 0, 1'b1, make_entry(3, 1, 2, 3, rand32(), rand32(), rand32(), 8'd9));
+      fill(map_key(12'd34, 29'd3), 0, 1'b1, make_entry(3, 1, 2, 3, rand32(), rand32(), rand32(), map_epoch(8'd9)));
       wait_quiet();
       headers_before = headers_since_reset;
       send(new_write(12'd34, 0, 40'd3 * 2048, 5));
@@ -3006,10 +3390,41 @@ module yelm_rpe_tb;
       step(1);
     endtask
 
+    // RESIDUE through rst_n
+    task residue_through_rst();
+      direct_data.push_back(status_event_ack(2));
+      direct_when.push_back(0);
+      wait_quiet();
+      reg_read(REG_STATUS);
+      wait_quiet();
+      @(posedge clk);
+      #(0.3 * clk_period);
+      rst_assert();
+      push_cfg(cfg_read(REG_STATUS, 16'h0B0B), CHECK_MODEL);
+      #(4.0 * clk_period);
+      rst_release();
+      recover();
+      wait_quiet();
+      if (status_probe[2] !== 1'b0) fail("STATUS.RESIDUE not cleared by rst_n");
+      check_registers();
+    endtask
+
+    // RESIDUE through ref_rst_n alone
+    task residue_through_ref_rst();
+      direct_data.push_back(status_event_ack(2));
+      direct_when.push_back(0);
+      wait_quiet();
+      pulse_ref(4);
+      reg_read(REG_STATUS);
+      wait_quiet();
+      if (status_probe[2] !== 1'b1) fail("STATUS.RESIDUE lost through ref_rst_n");
+    endtask
+
     task mid_traffic(int cycles);
       transport_defaults();
       percent_drop = 2;
       percent_duplicate = 5;
+      if (stepping_b0) percent_corrupt = 3;
       percent_stray = 3;
       ack_delay_max = 40;
       cpl_ready_mode = chance(50) ? READY_ALWAYS : READY_RANDOM;
@@ -3041,6 +3456,7 @@ module yelm_rpe_tb;
       wait_quiet();
       check_registers();
       first_cycle_after_reset();
+      if (stepping_b0) residue_through_rst();
       stale_after_reset();
       fill_split_by_reset();
 
@@ -3080,12 +3496,14 @@ module yelm_rpe_tb;
       fill_workload_map(3);
       wait_quiet();
       check_registers();
+      if (stepping_b0) residue_through_ref_rst();
 
       // ref_rst_n alone in mid traffic, with short timeouts running
       for (int i = 0; i < 8; i++) begin
         transport_defaults();
         percent_drop = 3;
         percent_duplicate = 5;
+        if (stepping_b0) percent_corrupt = 4;
         ack_delay_max = 30;
         random_traffic(150, 6);
         step(rand_range(100, 600));
@@ -3181,6 +3599,7 @@ module yelm_rpe_tb;
       int rounds;
       int action;
       power_up(rand_range(2, 10), 64);
+      if (stepping_b0) epoch_mix = 15;
       fill_workload_map(3);
       for (int volume = 1; volume <= 4; volume++)
         for (int chunk = rand_range(0, 3); chunk < 16; chunk += rand_range(2, 6))
@@ -3208,6 +3627,14 @@ module yelm_rpe_tb;
         credit_policy = chance(30) ? CREDIT_RANDOM : CREDIT_PROMPT;
         desc_withdraw = chance(30) ? 10 : 0;
         random_traffic(rand_range(100, 300), rand_range(0, 10));
+        if (stepping_b0) begin
+          // EPOCH swap and RESIDUE clear
+          if (chance(50)) begin
+            push_cfg_now(cfg_write(REG_EPOCH, {24'd0, epoch_word[7:0] ^ 8'h5A}), CHECK_NONE, '0, cycle + rand_range(50, 400));
+            push_cfg_now(cfg_read(REG_EPOCH, 16'(rand32())), CHECK_MODEL);
+          end
+          if (chance(50)) push_cfg_now(cfg_write(REG_STATUS, 32'h0000_0004), CHECK_NONE, '0, cycle + rand_range(50, 400));
+        end
         step(rand_range(400, 2000));
         action = rand_range(0, 5);
         trace($sformatf("random action %0d", action));
@@ -3526,6 +3953,13 @@ module yelm_rpe_tb;
 
     task main();
       void'($value$plusargs("test=%s", test_name));
+      if ($value$plusargs("stepping=%s", stepping_name)) begin
+        case (stepping_name)
+          "a0": stepping_b0 = 1'b0;
+          "b0": stepping_b0 = 1'b1;
+          default: fail($sformatf("unknown stepping %s", stepping_name));
+        endcase
+      end
       void'($value$plusargs("trace_from=%d", trace_from));
       void'($value$plusargs("trace_to=%d", trace_to));
       if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
@@ -3538,6 +3972,7 @@ module yelm_rpe_tb;
         entry_freed[i] = 0;
       end
       map_clear();
+      epoch_restart();
       segment_start.push_back(0.0);
       segment_end.push_back(0.0);
       check_reference();
@@ -3561,8 +3996,8 @@ module yelm_rpe_tb;
         "random": run_random();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
-      $display("run %s: %0d cycles, %0d headers, %0d acknowledgments, %0d completions, %0d resets",
-               test_name, cycle, headers_total, acks_accepted, completions_seen, resets_seen);
+      $display("run %s, stepping %s: %0d cycles, %0d headers, %0d acknowledgments, %0d completions, %0d resets",
+               test_name, stepping_name, cycle, headers_total, acks_accepted, completions_seen, resets_seen);
       end_run();
     endtask
 
