@@ -193,7 +193,8 @@ once every extent has been looked up and every replica message has been
 acknowledged or has timed out. Completions may leave in any order relative to
 their descriptors.
 
-At most JOIN_ENTRIES writes are in progress at once. A write stops counting
+At most JOIN_ENTRIES writes are in progress at once, and JOIN_ENTRIES is 208.
+A write stops counting
 when its completion has read the write's context, which can be before the
 host takes the completion. While JOIN_ENTRIES writes are in progress,
 ``host_desc_ready`` is low.

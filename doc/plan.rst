@@ -514,7 +514,10 @@ inputs get the same bound.
      - setup at SS, hold at FF
 
 Both modes use an uncertainty of 33 ps for setup and 8 ps for hold, and 5%
-early and late derates on cells and nets.
+early and late derates on cells and nets. From the clock tree on, the layout
+flow times both modes at both corners as four scenes, repairs setup at SS and
+repairs hold and removal at FF in both modes, so no fixed delay stands in
+front of the reset synchronizers.
 
 ``scan_en`` selects the scan input of every scan flop and opens every clock
 gate, because it drives the ``test_enable`` input of every ``rpe_clock_gate``
@@ -672,7 +675,7 @@ Join tracker
 ------------
 
 The tracker has JOIN_ENTRIES entries, indexed by write tag. JOIN_ENTRIES is
-fixed within 160 to 256 after the first synthesis. Each entry holds:
+208, chosen within 160 to 256 from routed trials (Size). Each entry holds:
 
 .. list-table::
    :header-rows: 1
@@ -790,7 +793,13 @@ Every flop except the synchronizers is an ``SDFHx1_ASAP7_75t_R`` (or a larger
 drive), swapped in before placement. The cell has only a ``QN`` output, so
 the chain inverts at each flop, and the expected scan output depends on the
 parity of the chain length. The chains are stitched by location after global
-placement, spare flops included.
+placement, spare flops included, along a serpentine of 10 um bands. Once the
+clock tree stands, each chain keeps its flops and its two ends, and its flops
+are grouped by the leaf clock net that drives them, in the order in which the
+chain first reached each leaf. About nine links in ten then join two flops of
+one leaf, which have almost no skew between them, so they need no hold delay.
+Buffers, delay cells and inverter pairs that repair puts on a link are
+followed when a chain is traced.
 
 .. list-table::
    :header-rows: 1
@@ -852,9 +861,12 @@ instances at that point, which is about 2.5% of the final count. They stand
 on a grid of columns and rows spread evenly over the L-shaped core, with the
 pitch that its area gives, and a column or a row is dropped until the grid
 has no more sites than clusters. A site that falls on a macro, its halo or the
-notch moves to the nearest free rows. At S = 201.15 um this gives 94 clusters
-on 10 columns by 11 rows (19.9 x 18.1 um), 1,316 spares, and no point of the
-free rows farther than 15 um from a cluster.
+notch moves to the nearest free rows. A site pushed off a macro can leave the
+rows on the macro's far side bare, so the sites are then moved, one at a time,
+toward the free-row point farthest from any site, as long as that shortens the
+largest gap. At S = 198.45 um this gives 94 clusters on 10 columns by 11 rows,
+1,316 spares, and no point of the free rows farther than 13.6 um from a
+cluster. Trials at S from 197.1 to 201.15 um stayed within 14.2 um (Size).
 
 Each spare flop is connected before the clock tree is built to the nearest
 clock net that no clock gate drives, and it joins a scan chain. The spare
@@ -867,12 +879,42 @@ Physical plan
 Size
 ~~~~
 
-The planning estimate is about 41,000 cells at synthesis. Placement adds about
-4,000 hold buffers at macro inputs, 2,500 cells of clock tree and repair and
-1,300 spares, for about 49,000 placed cells. The join tracker is planned at
-about 55 cells per entry. JOIN_ENTRIES is chosen within 160 to 256 at the
-first synthesis to bring the placed count nearest 50,000. All these counts are
-estimates until the first placement.
+The planning estimate was about 41,000 cells at synthesis. Placement adds
+about 4,000 hold buffers at macro inputs, 2,500 cells of clock tree and repair
+and 1,300 spares, for about 49,000 placed cells, with the join tracker at about
+55 cells per entry. JOIN_ENTRIES was first set to 256 from the placed count.
+The routed layout then held 55,645 cells, because hold repair added 5,929
+buffers, most of them on scan-chain links.
+
+Hold repair now uses the kit's delay cells, the chains are ordered by clock
+leaf after the tree is built, and both modes are repaired together (Scan and
+the run record of the final size). Routed trials of the whole flow then gave
+these final counts, spares included and taps, fill and decap left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - JOIN_ENTRIES
+     - S (um)
+     - synthesized cells
+     - final cells
+   * - 192
+     - 198.45
+     - 39,236
+     - 49,613
+   * - 208
+     - 198.45
+     - 40,250
+     - 50,064
+   * - 224
+     - 199.80
+     - 41,202
+     - 50,822
+
+JOIN_ENTRIES is 208, whose final count is nearest 50,000. Each entry costs
+about 60 cells at synthesis, and hold repair varies by several hundred cells
+from one size to the next, so neighbouring sizes can come out in either
+order.
 
 Outline
 ~~~~~~~
@@ -889,11 +931,13 @@ counting standard cells and macros, which sets S:
    0.53 x 0.84 S^2 = A_std + A_macro
    S            = sqrt((A_std + 11,144 um2) / 0.4452)
 
-A_std is the standard-cell area reported by the first synthesis. S is fixed
-then, rounded up to a multiple of 0.54 um (two rows, ten sites), and held when
-JOIN_ENTRIES or later RTL changes move the area. The notch edges are rounded
-the same way. For planning, an A_std of about 7,000 um2 gives S of about
-202 um and a notch of 81 um, and the sizes below use those figures.
+A_std is the standard-cell area reported by synthesis. S is the multiple of
+1.35 um (five rows, 25 sites) that brings the utilization over the L, with
+the core's margin of 1.08 um on each side, nearest 53%. At JOIN_ENTRIES 208
+synthesis gives 17,187 um2 of cells and macros (A_std 6,043 um2), and S =
+198.45 um gives 53.3%. The notch edges are 0.6 S = 119.07 um from the
+south-west corner. For planning, an A_std of about 7,000 um2 gave S of about
+202 um and a notch of 81 um, and the region sizes below use those figures.
 
 The macro area comes from the LEF sizes:
 

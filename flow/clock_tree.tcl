@@ -1,5 +1,6 @@
 set timing_corners {slow fast}
 source flow/setup.tcl
+source flow/scan.tcl
 read_design
 read_constraints
 set_dont_use $dont_use
@@ -149,6 +150,9 @@ global_connect
 detailed_placement
 puts "clock: [expr {[llength $macro_clock_pins] / 2}] macro clock pins on buffers from [dict size $fed] leaf inputs"
 
+restitch_scan_chains
+global_connect
+
 # constraints again, now against the built tree
 set ::clock_tree_built 1
 read_constraints
@@ -160,9 +164,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/5_cts_hold_before.txt
 
-# setup at SS, then hold at FF with a margin
+# setup at SS, then hold and removal at FF in both modes, with a margin
+report_scenes "cts before repair"
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 
@@ -177,5 +182,6 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {fanout slew cap} \
     -format full_clock_expanded > $reports/5_cts_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_limits.txt
+report_scenes cts
 
 save_stage 5_cts

@@ -35,3 +35,4 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout slew cap} \
     -format full_clock_expanded > $reports/7_route_setup.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 > $reports/7_route_hold.txt
+report_scenes route

@@ -17,7 +17,7 @@ report_worst_slack -min
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 
@@ -34,6 +34,7 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {fanout slew cap} \
     > $reports/6_global_route_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_global_route_limits.txt
+report_scenes "global route"
 
 save_stage 6_global_route
 

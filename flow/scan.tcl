@@ -150,3 +150,107 @@ proc stitch_scan_chains {} {
     }
     puts "scan: $total flops on clk in $chains chains, [llength [dict get $by_clock ref_clk]] on ref_clk in chain $ref_chain"
 }
+
+# The next flop of a chain from a net: the SI pin that the net reaches directly or
+# through buffers, delay cells and inverter pairs, which repair puts on links and on
+# shared QN nets.
+proc next_in_chain {net {inverted 0}} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {!$inverted && [string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            return $inst
+        }
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master -> kind]} {
+            set found [next_in_chain [[$inst findITerm Y] getNet] [expr {$inverted ^ ($kind in {INV CKINV})}]]
+            if {$found ne ""} {
+                lappend ::link_cells $inst
+                return $found
+            }
+        }
+    }
+    return ""
+}
+
+proc chain_flops {index} {
+    set block [ord::get_db_block]
+    set flops {}
+    set inst [next_in_chain [[$block findBTerm "scan_in\[$index\]"] getNet]]
+    while {$inst ne ""} {
+        lappend flops $inst
+        set inst [next_in_chain [[$inst findITerm QN] getNet]]
+    }
+    return $flops
+}
+
+# Chains after the tree: each chain keeps its flops and its ends, and its flops are
+# grouped by the clock net at their pins, in the order in which the old chain first
+# reached each net. A link within one leaf has almost no skew, so it needs no hold
+# delay. Each new link joins QN to SI directly, and buffers and inverters of the old
+# links that are left driving nothing are removed.
+proc restitch_scan_chains {} {
+    global scan_chain_count
+    set block [ord::get_db_block]
+    set ::link_cells {}
+    set links 0
+    set leaf_links 0
+    set flop_count 0
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        set flops [chain_flops $chain]
+        if {![llength $flops]} {
+            error "scan: chain $chain has no flop"
+        }
+        incr flop_count [llength $flops]
+        set groups [dict create]
+        foreach inst $flops {
+            dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set ordered [concat {*}[dict values $groups]]
+        set source [[[lindex $flops 0] findITerm SI] getNet]
+        foreach inst $ordered {
+            [$inst findITerm SI] connect $source
+            set source [[$inst findITerm QN] getNet]
+        }
+        set output [$block findNet "scan_out\[$chain\]"]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isOutputSignal]} {
+                [[$iterm getInst] findITerm A] connect $source
+            }
+        }
+        incr links [expr {[llength $ordered] - 1}]
+        incr leaf_links [expr {[llength $ordered] - [dict size $groups]}]
+    }
+    set scan_flops 0
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            incr scan_flops
+        }
+    }
+    if {$flop_count != $scan_flops} {
+        error "scan: $flop_count of $scan_flops scan flops found on the chains"
+    }
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [lsort -unique $::link_cells] {
+            if {[$inst isDoNotTouch]} {
+                continue
+            }
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+                odb::dbInst_destroy $inst
+                if {$net ne "NULL"} {
+                    odb::dbNet_destroy $net
+                }
+                set ::link_cells [lsearch -all -inline -not -exact $::link_cells $inst]
+                incr removed
+                set found 1
+            }
+        }
+    }
+    puts "scan: chains ordered by clock net, $leaf_links of $links links within one net, $removed link cells removed"
+}

@@ -1,7 +1,7 @@
 # floorplan
 # S comes from 53% utilization of the L-shaped core by the synthesized cells and the
 # macros, and is a multiple of 1.35 um so that S and 0.6S fall on the row and site grids.
-set side 201.15
+set side 198.45
 set corner [expr {0.6 * $side}]
 set margin 1.08
 set channel 14.04
@@ -27,6 +27,10 @@ set port_buffer BUFx2_ASAP7_75t_R
 set setup_margin 10
 set hold_margin 10
 
+# Hold repair may use the kit's delay cells, which the dont-use list bars with the
+# other xp drives. One delay cell gives a hold path what takes two to four BUFx2.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # global routing
 set layer_adjustment 0.25
 set least_routed_slack -20
@@ -41,6 +45,3 @@ foreach vt {R L SL} {
     }
 }
 
-# ECO on the routed database
-set reset_delay_buffer BUFx2_ASAP7_75t_R
-set reset_delay_buffers 6

@@ -10,7 +10,14 @@ RTL_FILES := $(filter-out macros/%,$(shell $(PYTHON) -c 'import json; print(" ".
 # overrides of the top's parameters for trial builds, as NAME=VALUE
 PARAMETERS ?=
 
-# the platform's barred cells, the smallest drive strengths, which crowd the pins
+# Cells that no step may choose, each pattern for its own reason:
+#   *xp*_ASAP7*   drives below x1 (xp25 to xp75). Their M1 pins are short stubs a
+#                 track apart, so dense regions of them run out of pin access, and
+#                 their delay at SS climbs steeply with wire load. The delay cells
+#                 HB1xp67 to HB4xp67 fall under it too, and hold repair frees them.
+#   *x1p*_ASAP7*  NAND2x1p5 and NOR2x1p5, whose input pins are stubs beside an inner
+#                 M1 obstruction, with the same pin-access problem.
+# The layout flow adds the flops without a scan twin and the scan flops themselves.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7*
 
 export PLATFORM_DIR FLOW_DIR TOP SDC MACROS PARAMETERS THREADS DONT_USE RTL_FILES
@@ -64,7 +71,7 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_spares.odb flow/detail_place.tcl $(LAYOUT
 	START_DB=$< $(call layout_stage,flow/detail_place.tcl,$(FLOW_DIR)/logs/4_place.log)
 	grep -E '^(tns|wns|worst slack)' $(FLOW_DIR)/logs/4_place.log
 
-$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/clock_tree.tcl $(LAYOUT_SETUP)
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/clock_tree.tcl flow/scan.tcl $(LAYOUT_SETUP)
 	START_DB=$< $(call layout_stage,flow/clock_tree.tcl,$(FLOW_DIR)/logs/5_cts.log)
 	grep -E '^(clock:|tns|wns|worst slack)' $(FLOW_DIR)/logs/5_cts.log
 
@@ -106,14 +113,17 @@ check-floorplan: $(FLOW_DIR)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(EARLY_DEF) --settings flow/settings.tcl
 
 # Each bad case holds one fault, and the target passes only when the check fails on
-# that fault: signal routing allowed on M1, and a spare flop clocked behind a clock gate.
+# that fault: signal routing allowed on M1, a spare flop clocked behind a clock gate,
+# and the spare clusters of a 40 um square moved together.
 BAD_CASES = $(FLOW_DIR)/cases
 
 check-floorplan-bad: $(FLOW_DIR)/4_place.odb
 	mkdir -p $(BAD_CASES)
 	$(PYTHON) tests/cases/gated_spare_clock.py $(EARLY_DEF) $(BAD_CASES)/gated_spare_clock.def
+	$(PYTHON) tests/cases/spare_gap.py $(EARLY_DEF) $(BAD_CASES)/spare_gap.def
 	@set -e; for case in "$(EARLY_DEF) tests/cases/settings_route_m1.tcl routing layers" \
-	        "$(BAD_CASES)/gated_spare_clock.def flow/settings.tcl spare clocks"; do \
+	        "$(BAD_CASES)/gated_spare_clock.def flow/settings.tcl spare clocks" \
+	        "$(BAD_CASES)/spare_gap.def flow/settings.tcl spare spread"; do \
 	    set -- $$case; def=$$1; settings=$$2; shift 2; \
 	    status=0; $(PYTHON) scripts/check_floorplan.py --def $$def --settings $$settings > $(BAD_CASES)/check.log || status=$$?; \
 	    grep '^FAIL' $(BAD_CASES)/check.log || true; \

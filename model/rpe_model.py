@@ -308,7 +308,7 @@ class Write:
 
 
 class ReplicaEngine:
-    def __init__(self, join_entries=256, stepping="A0"):
+    def __init__(self, join_entries=208, stepping="A0"):
         if stepping not in STEPPINGS:
             raise ValueError(f"stepping {stepping!r} is not one of {STEPPINGS}")
         self.join_entries = join_entries

@@ -35,7 +35,7 @@ VOLUME = 3
 GENERATION = 0x5A
 
 
-def engine(join_entries=256, stepping="A0"):
+def engine(join_entries=208, stepping="A0"):
     model = ReplicaEngine(join_entries, stepping)
     model.write_register(REGISTERS["CONTROL"], GENERATION << 8 | 1)
     model.credit(511)

@@ -1,5 +1,5 @@
 module rpe_host_ingress #(
-  parameter int JOIN_ENTRIES = 256
+  parameter int JOIN_ENTRIES = 208
 ) (
   input  logic         clk,
   input  logic         reset,

@@ -1,5 +1,5 @@
 module yelm_rpe #(
-  parameter int JOIN_ENTRIES = 256
+  parameter int JOIN_ENTRIES = 208
 ) (
   input  logic         clk,
   input  logic         rst_n,

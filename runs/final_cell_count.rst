@@ -79,11 +79,76 @@ left 15.8 um from the nearest cluster. More clusters close the gap but put
 3.37% of the instances at placement into spares, before the hold and clock
 buffers arrive, and the floorplan check holds that stage to 3%.
 
+First decision
+--------------
+
+The design stayed at 256 entries and S = 201.15 um, which signed off, and the
+final count was listed as open in ``signoff/pending``.
+
+Trials after the hold repair was mended
+---------------------------------------
+
+Hold repair was then mended at its causes (``final_size.rst``): delay cells
+for hold, chains ordered by clock leaf after the tree, and both modes
+repaired from their own constraints. At 256 entries the routed count fell
+from 55,833 to 53,076. The spare sites were also spread again from the
+farthest free-row point, so that no S leaves a gap over 15 um. The whole flow
+was then run to GDS at each size, on a copy of the checkout with S set in
+``flow/settings.tcl`` and ``make gds PARAMETERS=JOIN_ENTRIES=N``. S is the
+multiple of 1.35 um that brings the utilization over the L at synthesis
+nearest 53%. Slacks are the layout tool's own after the ECO stage, setup at
+SS and hold at FF over both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - JOIN_ENTRIES
+     - S (um)
+     - utilization at synthesis
+     - synthesized cells
+     - final cells
+     - hold cells
+     - setup (ps)
+     - hold (ps)
+     - spare spread (um)
+   * - 192
+     - 198.45
+     - 52.9%
+     - 39,236
+     - 49,613
+     - 3,875
+     - +46.9
+     - +10.7
+     - 14.2
+   * - 208
+     - 198.45
+     - 53.3%
+     - 40,250
+     - 50,064
+     - 3,409
+     - +32.2
+     - +11.4
+     - 13.6
+   * - 224
+     - 199.80
+     - 53.1%
+     - 41,202
+     - 50,822
+     - 3,071
+     - +39.6
+     - +11.5
+     - 13.8
+
+208 entries give the count nearest 50,000, 0.1% over it. The counts do not
+rise evenly with the size, because the hold cells vary by several hundred
+from one layout to the next, about as much as 16 entries cost. At 192 entries
+the floorplan check first failed on one scan chain, because setup repair had
+put a CKINVDCx16 on the link to a ``scan_out`` buffer and the check followed
+only buffers and plain inverters. The chain tracer now follows every buffer,
+inverter and delay cell, and the same layout passes.
+
 Decision
 --------
 
-The design stays at 256 entries and S = 201.15 um, which signed off. The
-final count is listed as open in ``signoff/pending``. The next pass moves
-displaced spare sites to the side of the macro that leaves the smaller gap,
-sets JOIN_ENTRIES to 176 and S to 197.1 um, and looks at the scan-link hold
-buffers, which are the larger part of the excess.
+JOIN_ENTRIES is 208 and S is 198.45 um. The specification's size derivation,
+the interface manual and the reference model's default follow.

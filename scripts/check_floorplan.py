@@ -405,7 +405,7 @@ def main():
                         ports.append(pin)
                 elif pin == "SI":
                     flops.append(instance)
-                elif re.match(r"(BUF|INV|HB)", design.components[instance][0]) and pin == "A":
+                elif re.match(r"(BUF|INV|CKINV|HB)", design.components[instance][0]) and pin == "A":
                     pending.append(net_of.get((instance, "Y")))
         return flops, ports
 
