@@ -121,7 +121,9 @@ check-floorplan-bad: $(FLOW_DIR)/4_place.odb
 	mkdir -p $(BAD_CASES)
 	$(PYTHON) tests/cases/gated_spare_clock.py $(EARLY_DEF) $(BAD_CASES)/gated_spare_clock.def
 	$(PYTHON) tests/cases/spare_gap.py $(EARLY_DEF) $(BAD_CASES)/spare_gap.def
-	@set -e; for case in "$(EARLY_DEF) tests/cases/settings_route_m1.tcl routing layers" \
+	sed 's/^set min_routing_layer M2$$/set min_routing_layer M1/' flow/settings.tcl > $(BAD_CASES)/settings_route_m1.tcl
+	grep -q '^set min_routing_layer M1$$' $(BAD_CASES)/settings_route_m1.tcl
+	@set -e; for case in "$(EARLY_DEF) $(BAD_CASES)/settings_route_m1.tcl routing layers" \
 	        "$(BAD_CASES)/gated_spare_clock.def flow/settings.tcl spare clocks" \
 	        "$(BAD_CASES)/spare_gap.def flow/settings.tcl spare spread"; do \
 	    set -- $$case; def=$$1; settings=$$2; shift 2; \
