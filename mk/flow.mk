@@ -99,6 +99,15 @@ $(FINAL_GDS): $(FLOW_DIR)/8_eco.odb scripts/merge_gds.py
 	    --allow-empty 'fake(ram|regfile).*' --out $@ > $(FLOW_DIR)/logs/9_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/9_gds.log; exit 1; }
 	tail -3 $(FLOW_DIR)/logs/9_gds.log
 
+# Liberty views of the macros without their placeholder power, which the sign-off
+# configurations name
+MACRO_VIEWS = $(BUILD)/macro_views/views.done
+
+$(MACRO_VIEWS): scripts/macro_views.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/macro_views.py --platform $(PLATFORM_DIR) --out $(@D) $(MACROS) > $@.log
+	mv $@.log $@
+
 # checks of the placed design, before the clock tree
 EARLY_DEF = $(FLOW_DIR)/4_place.def
 EARLY_NETLIST = $(FLOW_DIR)/4_place.v
@@ -106,7 +115,7 @@ EARLY_NETLIST = $(FLOW_DIR)/4_place.v
 equiv-place: $(FLOW_DIR)/4_place.odb
 	$(call equivalence_check,$(EARLY_NETLIST))
 
-early: $(FLOW_DIR)/4_place.odb
+early: $(FLOW_DIR)/4_place.odb $(MACRO_VIEWS)
 	signoff run signoff/yelm_rpe.toml --early $(EARLY_DEF)
 
 check-floorplan: $(FLOW_DIR)/4_place.odb

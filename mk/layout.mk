@@ -85,7 +85,7 @@ final-picture: $(FINAL_DEF)
 
 # From a clean checkout: the layout to GDS, the sign-off command, then the scripts.
 # Both verdicts are printed before the target fails on either.
-signoff: $(FINAL_GDS) power-sources
+signoff: $(FINAL_GDS) power-sources $(MACRO_VIEWS)
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record || status=$$?; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status

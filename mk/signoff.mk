@@ -10,5 +10,5 @@ ci-install:
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-signoff-ci:
+signoff-ci: $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff/ci

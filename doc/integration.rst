@@ -1,0 +1,425 @@
+Yelm-RPE integration notes
+==========================
+
+``yelm_rpe`` is delivered to the chip as one flat hard block in ASAP7, with
+its GDS, LEF abstract, Liberty, netlist, SPEF and SDC. Steppings A0 and B0
+share the outline, the pins and the power grid, and differ only in V1 and the
+layers above it. The block contains 19 SRAM macros with abstract and
+typical-only views, and draws nothing above M7.
+
+The outline, pins, straps and scan chains below were read from the final
+DEF of commit 64bfe38, built by ``make gds`` at S = 198.45 um and 208 join
+entries. Timing, power and IR figures come from sign-off run 5, ``make
+signoff`` on a clean checkout of commit a3afc11 at S = 201.15 um (run record
+First full sign-off of the routed layout, Run 5), and the power breakdown
+from the layout of commit 97a9269 at the same size (run record Power figures
+of the sign-off). These are to be taken again from the next full sign-off.
+
+Outline
+-------
+
+The block is a square of side S without its north-east corner, 0.4S by 0.4S,
+where the transport engine's retransmit buffer is placed. S is set as
+``side`` in ``flow/settings.tcl`` and appears in the final DEF as
+``DIEAREA ( 0 0 ) ( S S )``. It is 198.45 um at present and can change when
+the cell count is revised, so the chip should take it from these two files and
+not from this table. Coordinates are in um from the south-west corner of the
+die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - vertex, counterclockwise
+     - coordinates
+     - at S = 198.45 um
+   * - south-west corner
+     - (0, 0)
+     - (0, 0)
+   * - south-east corner
+     - (S, 0)
+     - (198.45, 0)
+   * - east edge, foot of the notch
+     - (S, 0.6S)
+     - (198.45, 119.07)
+   * - inside corner of the notch
+     - (0.6S, 0.6S)
+     - (119.07, 119.07)
+   * - north edge, foot of the notch
+     - (0.6S, S)
+     - (119.07, 198.45)
+   * - north-west corner
+     - (0, S)
+     - (0, 198.45)
+
+The die area that the sign-off reports is the bounding square, 39,382 um2 at
+S = 198.45 um. The notch, from (0.6S, 0.6S) to (S, S), carries a placement
+blockage and an obstruction on every routing and cut layer in the block's
+database. It holds no cell, wire or power strap of the
+block. The standard-cell rows keep 1.08 um from the die edges and from both
+edges of the notch.
+
+Pins
+----
+
+Every signal pin is a rectangle 0.024 um wide and 0.48 um long on M4 or M5,
+with its centre on a routing track (0.012 um plus a multiple of 0.048 um).
+Pins on the west edge and on the east-facing edge of the notch are on M4, and
+pins on the south edge and the north-facing edge of the notch are on M5. The
+die's north and east edges carry no pins. The pins on the two notch edges
+stand 0.1 um inside the L, so their outer ends lie at 0.6S - 0.1.
+
+Each group is spread evenly over its span by ``flow/pins.tcl``, in the order
+valid, ready or credit, then the data bits from bit 0 upward. Bit 0 is at the
+south end of a vertical edge and at the west end of a horizontal one. The
+table was read from the PINS section of the final DEF. The spans scale with
+S, and the coordinates are pin centres at S = 198.45 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 8 20 24 12
+
+   * - ports, in order
+     - edge
+     - layer
+     - span
+     - first and last pin
+     - pins
+   * - ``host_desc_valid``, ``host_desc_ready``, ``host_desc_data``
+     - west
+     - M4
+     - y 0.06S to 0.54S
+     - y 12.252 to 106.812
+     - 130
+   * - ``host_cpl_valid``, ``host_cpl_ready``, ``host_cpl_data``
+     - west
+     - M4
+     - y 0.62S to 0.96S
+     - y 123.564 to 189.996
+     - 66
+   * - ``rep_valid``, ``rep_credit``, ``rep_data``
+     - notch, facing north
+     - M5
+     - x 0.6S + 1 to S - 1, y 0.6S - 0.34
+     - x 120.204 to 197.292, y 118.73
+     - 258
+   * - ``ack_valid``, ``ack_ready``, ``ack_data``
+     - notch, facing east
+     - M4
+     - y 0.6S + 1 to S - 1, x 0.6S - 0.34
+     - y 120.348 to 197.148, x 118.73
+     - 130
+   * - ``cfg_in_valid``, ``cfg_in_ready``, ``cfg_in_data``
+     - south
+     - M5
+     - x 0.10S to 0.36S
+     - x 20.220 to 71.052
+     - 66
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - south
+     - M5
+     - x 0.38S to 0.47S
+     - x 75.900 to 92.796
+     - 18
+   * - ``clk``, ``rst_n``, ``ref_clk``, ``ref_rst_n``
+     - south
+     - M5
+     - x 0.48S to 0.52S
+     - x 96.252, 98.220, 100.236, 102.204
+     - 4
+   * - ``scan_out``
+     - south
+     - M5
+     - x 0.53S to 0.62S
+     - x 105.756 to 122.460
+     - 16
+   * - ``cfg_out_valid``, ``cfg_out_ready``, ``cfg_out_data``
+     - south
+     - M5
+     - x 0.64S to 0.90S
+     - x 127.404 to 178.236
+     - 66
+
+Power grid
+----------
+
+The block's grid ends on M7, whose straps are its supply pins. The chip
+feeds it with its own M8 straps, which run east to west across the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 22 14 38
+
+   * - layer
+     - direction
+     - use
+     - width (um)
+     - pitch
+   * - M1, M2
+     - east to west
+     - follow-pin rails
+     - 0.018
+     - one rail per row edge
+   * - M5
+     - north to south
+     - straps, also across every macro
+     - 0.12
+     - 5.4 um per VDD and VSS pair, 2.7 um over the macros
+   * - M6
+     - east to west
+     - straps
+     - 0.288
+     - 5.4 um per pair
+   * - M7
+     - north to south
+     - straps and supply pins
+     - 0.544
+     - 10.8 um per pair
+
+There are 18 VDD and 18 VSS straps on M7. Their centre lines are at:
+
+::
+
+   VSS   x = 3.08 + 10.8 k    k = 0 to 17
+   VDD   x = 4.04 + 10.8 k    k = 0 to 17
+
+The eleven pairs west of the notch (k = 0 to 10, up to x = 112.04) run from
+y = 1.071 to 197.379, and the seven pairs under the notch (k = 11 to 17) run
+from y = 1.071 to 118.998. The centre lines follow from the offset and pitch
+in ``flow/power.tcl`` and stay where they are when S changes, while the number
+of pairs and the strap ends follow S.
+
+The chip's M8 grid must cross the M7 straps with VDD and VSS straps at a
+pitch of 20 um or less for each net, and connect with V7 vias to every M7
+strap of the same net that it crosses. Static IR drop in the block is judged
+with supply sources at those crossings only. The sign-off took M8 straps
+1.6 um wide, VDD at y = 5 + 20n and VSS at y = 15 + 20n, which gives 152
+crossings for each net at S = 198.45 um and gave 158 at 201.15 um
+(``scripts/power_sources.py``, whose constants are changed to the chip's
+positions once these are fixed). The block's 3% per rail is its own share of
+the chip's drop, and the chip's drop down to the M8 straps adds to it. Run 5
+measured 2.08% on VDD and 2.06% on VSS (14.5 mV), worst at the egress FIFO
+macros under the notch. That analysis counts each macro's power twice. With
+the macros at the specification's 2 mW (3 mW for a 256 x 128), the layout of
+commit 97a9269 dropped 0.75% on VDD and 1.26% on VSS.
+
+The block draws 118.8 mW at the typical corner on the workload in run 5, of
+which 16.0 mW is standard cells. The remaining 102.8 mW is the macros' Liberty
+views (60.8 mW) with the specification's macro power (42.0 mW) added on top.
+With the macros at the specification's figures alone, the block draws about
+58 mW.
+
+The chip may route its own straps and signals on M8 and M9 over the whole
+block, since the block draws nothing above M7.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - port
+     - frequency, length
+     - requirement
+   * - ``clk``
+     - 900 MHz (1.111 ns), 100 MHz in shift
+     - driven with the slew of a ``BUFx4_ASAP7_75t_R``
+   * - ``ref_clk``
+     - 100 MHz, asynchronous to ``clk``
+     - driven with the slew of a ``BUFx4_ASAP7_75t_R``
+   * - ``rst_n``
+     - at least 4 ``clk`` cycles low
+     - asserted asynchronously while ``clk`` runs, released through the
+       block's two-stage synchronizer
+   * - ``ref_rst_n``
+     - at least 4 ``ref_clk`` cycles low (40 ns)
+     - asserted asynchronously while ``ref_clk`` runs, released through its
+       own synchronizer
+
+The chip's clock tree must balance each neighbour's port registers against
+the block's port registers, which sit at the mean clock arrival inside the
+block. Run 5 measured that arrival from each clock pin as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 307 ps
+     - 218 ps
+     - 168 ps
+   * - ``ref_clk``
+     - 41 ps
+     - 28 ps
+     - 21 ps
+
+Every port register is within 17.7 ps of that arrival (limit 5% of the
+period), and the insertion delay over all sinks, macros included, is 313 to
+353 ps at SS.
+
+The two resets need no order between them. Each may be asserted alone, and
+at power-up both are asserted while both clocks run, each for at least its
+own length. After ``rst_n`` is released the block clears its tag valid bits
+and sequence numbers for 256 ``clk`` cycles, and every ready and valid output
+stays low until then. The transport engine shares ``rst_n`` and must return
+its credits after it (Yelm-RPE interface manual, Resets). In ``func`` mode
+each reset input is bounded to 1.0 ns from its pin to the clear pins of its
+synchronizer, so the chip's reset net needs no timing to the block's clocks.
+
+Port budgets
+------------
+
+Budgets are the delays outside the block, given as input and output delays
+against the mean clock arrival at the block's port registers, with a minimum
+of 0. Every port is registered at the pin inside the block, which keeps the
+period less the budget and the 33 ps setup uncertainty (470 ps for the host
+ports, 630 ps for the replica and acknowledgment ports and 580 ps for the
+configuration ports).
+
+A neighbour must deliver each input within the budget at the slow corner and
+hold it for at least 0 ps after the edge at the fast corner. It must capture
+each output within the budget, its own setup and the chip's wire included,
+and meet its own hold with its own path, because the block only guarantees
+that an output does not change before the edge. Inputs are timed as driven by
+a ``BUFx2_ASAP7_75t_R``, and every output is timed into 8 fF, which must
+cover the chip's wire and the neighbour's pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 20 20
+
+   * - ports
+     - neighbour
+     - func
+     - shift
+   * - ``host_desc_``, ``host_cpl_``
+     - queue manager, across the die
+     - 610 ps
+     - 3,000 ps
+   * - ``rep_``, ``ack_``
+     - transport engine, in the notch
+     - 445 ps
+     - 3,000 ps
+   * - ``cfg_in_``, ``cfg_out_``
+     - control fabric
+     - 500 ps
+     - 3,000 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - tester, against ``clk``
+     - 333 ps
+     - 3,000 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - tester, against ``ref_clk``
+     - 3,000 ps
+     - 3,000 ps
+   * - ``rst_n``, ``ref_rst_n``
+     - reset source, tester in shift
+     - 1.0 ns inside the block, no clock
+     - 3,000 ps, each against its own clock
+
+In the shift mode every budget is 30% of the 10 ns period.
+
+Scan and test mode
+------------------
+
+``scan_en`` and ``test_mode`` must be held at 0 in functional operation. In
+shift, both are 1 and both clocks run at 100 MHz. ``test_mode`` bypasses the
+two reset synchronizers, so the tester drives ``rst_n`` and ``ref_rst_n`` on
+the clock. The macros are not scanned, and their contents are lost across a
+shift. The reset synchronizers and the tick synchronizer stay off the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - chains
+     - clock
+     - length
+   * - 0 to 14
+     - ``clk``
+     - 733 flops each, 10,995 in all, spare flops included
+   * - 15
+     - ``ref_clk``
+     - 8 flops
+
+The flops are ``SDFH`` cells whose scan path runs through the inverting QN
+output, so each chain inverts at every flop, and the pattern at ``scan_out``
+is the one shifted in, inverted when the chain length is odd. Chain ``n`` runs
+from ``scan_in[n]`` to ``scan_out[n]``. The lengths change with the cell
+count. Run 5 shifted through all 16 chains on the final netlist (``make
+scan-shift``).
+
+Stepping B0
+-----------
+
+B0 is a metal-only respin of the routed A0 database. Cells, front-end layers
+and M1 are identical to A0, and V1 and the layers above may differ.
+``make compare-layers`` checks this on the two GDS files. It fails when any
+layer differs other than V1 to V9 and M2 to M9 as the kit's layer map names
+them, so a layer that the map does not name must also be identical. The
+outline, pins, power grid and port budgets are those of A0. Software sees
+the two changes of the interface manual's section Stepping B0, and nothing
+else:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - what
+     - A0
+     - B0
+   * - ``EPOCH`` register
+     - stored and read back, otherwise unused
+     - a hit whose entry epoch differs from ``EPOCH[7:0]`` becomes a miss, with
+       a miss request, ``MISS_COUNT``, ``STATUS.MISS`` and the completion's
+       ``miss`` bit
+   * - ``STATUS`` bit 2
+     - reads 0
+     - RESIDUE, set by a sub-acknowledgment that fails the residue check and
+       cleared by writing 1
+   * - ``ID`` register
+     - 0x59525045
+     - 0x59525045
+
+Software written for A0 runs on B0 when it writes ``EPOCH`` with the epoch
+of the entries that it fills. The ``ID`` register does not tell the
+steppings apart.
+
+Estimates
+---------
+
+The macros have typical views only, with one timing and power table for
+every corner, and their GDS cells are empty. Every figure that passes through
+them is an estimate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - figure
+     - run 5
+     - what rests on the typical-only view
+   * - setup and hold on paths through a macro
+     - no path misses
+     - macro clock-to-output, setup and hold, derated 10% both ways at every
+       corner
+   * - clock skew over all sinks
+     - 40 ps at SS
+     - the macro clock pins' load
+   * - power, typical corner, workload
+     - 118.8 mW
+     - 60.8 mW from the macros' Liberty views plus 42.0 mW from the
+       specification's 2 mW a macro (3 mW for a 256 x 128), which the
+       analysis adds on top
+   * - static IR drop
+     - 2.08% VDD, 2.06% VSS
+     - the macro currents of the power figure, which are largest at the
+       egress FIFO regfiles
+   * - DRC, LVS and the layer comparison
+     - clean
+     - nothing inside a macro is seen, since its cell is empty
