@@ -6,7 +6,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 # repair on placement parasitics, then legal places
 estimate_parasitics -placement
-repair_design
+repair_design_with_controls
 repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring

@@ -15,7 +15,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-repair_design
+repair_design_with_controls
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement

@@ -140,6 +140,21 @@ proc repair_hold {margin} {
     set_dont_use $::hold_cells
 }
 
+# Repair of slew, load and fanout, the test controls' nets included. Each mode holds
+# scan_en and test_mode constant, and a constant net shows the repair no slew, which
+# had left 40 SE pins at 422 ps against 320 at SS. Their case analysis is lifted for
+# the repair, and the constraints are read again after it.
+proc repair_design_with_controls {} {
+    foreach mode $::timing_modes {
+        if {[llength $::timing_modes] > 1} {
+            set_mode $mode
+        }
+        unset_case_analysis [get_ports {scan_en test_mode}]
+    }
+    repair_design
+    read_constraints
+}
+
 proc save_stage {name} {
     global build
     write_db $build/$name.odb

@@ -1,5 +1,5 @@
 module rpe_join_tracker #(
-  parameter int JOIN_ENTRIES = 256
+  parameter int JOIN_ENTRIES = 208
 ) (
   input  logic       clk,
   input  logic       reset,

@@ -16,7 +16,12 @@ module rpe_reset_sync (
     end
   end
 
-  // the tester drives reset straight from the pin in test mode
-  assign reset = test_mode ? ~rst_n : ~release_stages[1];
+  // The tester drives reset straight from the pin in test mode. The selection is kept
+  // as a net of its own, so that synthesis can't merge the pin into the logic behind
+  // it, where test_mode would no longer hold it off the registers in functional mode.
+  (* keep *) logic selected;
+
+  assign selected = test_mode ? ~rst_n : ~release_stages[1];
+  assign reset = selected;
 
 endmodule
