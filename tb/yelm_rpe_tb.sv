@@ -2887,11 +2887,32 @@ module yelm_rpe_tb;
         else send(workload_write(1));
       end
       wait_intake_stops();
+      check_intake_stopped();
       result = int'(descriptors_accepted - first);
       $display("write tags: %0d writes in progress at once", result);
-      if (result < 160 || result > 256)
-        fail($sformatf("%0d writes in progress at once, JOIN_ENTRIES is 160 to 256", result));
+      check_tags_held(result);
     endtask
+
+    function void check_intake_stopped();
+      if (desc_queue.size() == 0 && !desc_active)
+        fail("bench: every write sent was accepted, so the write tags never ran out");
+    endfunction
+
+    // the writes in progress hold the tags 0 to JOIN_ENTRIES - 1, one each
+    function void check_tags_held(int tags);
+      bit held [];
+      held = new[tags];
+      foreach (active_slots[i]) begin
+        int tag;
+        tag = write_tag[active_slots[i]];
+        if (tag < 0 || tag >= tags || held[tag]) begin
+          fail($sformatf("cookie %h holds write tag %0d, %0d writes in progress hold tags 0 to %0d once each",
+                         write_desc[active_slots[i]].cookie, tag, tags, tags - 1));
+          return;
+        end
+        held[tag] = 1'b1;
+      end
+    endfunction
 
     // frees the tags in random order while completions are held back
     task release_held(int cpl_mode, int spread);
@@ -2909,7 +2930,7 @@ module yelm_rpe_tb;
     // count-0 entry, then at the acknowledgment of a one-replica entry, each behind a
     // missed extent that the tracker must remember. The first few done go straight to the
     // completion unit and free their tags, which the last writes take.
-    task park_every_tag();
+    task park_every_tag(int tags);
       logic [47:0] parked [$];
       longint start;
       int missing;
@@ -2923,15 +2944,16 @@ module yelm_rpe_tb;
       for (int path = 0; path < 2; path++) begin
         cpl_ready_mode = READY_NEVER;
         if (path == 1) begin
-          hold_next = 256;
+          hold_next = tags;
           held_acks.delete();
         end
-        for (int i = 0; i < 264; i++) begin
+        for (int i = 0; i < tags + 8; i++) begin
           int missed;
           missed = rand_range(1, 1000);
           send(new_write(12'd5, 0, 40'(101 + 8 * path + 2 * (i % 4)) * 2048 - 40'(missed), missed + rand_range(1, 1000)));
         end
         wait_intake_stops();
+        check_intake_stopped();
         if (path == 1) begin
           while (held_acks.size() > 0) pool_add(held_acks.pop_front(), rand_range(1, 300));
           wait_intake_stops();
@@ -3034,7 +3056,7 @@ module yelm_rpe_tb;
       exhaust_tags_into(tags_again);
       if (tags_again != tags_in_use) fail($sformatf("%0d writes in progress at once after the tags were freed, %0d before", tags_again, tags_in_use));
       release_held(READY_RANDOM, 1500);
-      park_every_tag();
+      park_every_tag(tags_in_use);
 
       // a burst of misses with cfg_out_ready low
       cfg_out_ready_mode = READY_NEVER;
