@@ -57,8 +57,8 @@ def trace_chains(pins):
             for name, cell, pin in pins.get(current, []):
                 if pin == "SI":
                     found.append((name, inversions))
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", cell) and name in output_net:
-                    pending.append((output_net[name], inversions + cell.startswith("INV")))
+                elif pin == "A" and re.match(r"(BUF|INV|CKINV|HB)", cell) and name in output_net:
+                    pending.append((output_net[name], inversions + cell.startswith(("INV", "CKINV"))))
         return found
 
     chains = {}
