@@ -184,3 +184,58 @@ the instances. The floorplan check was run on the placed layout:
 No site had to be added in these trials. The check is seen to fail on a copy
 of the placed layout whose spare flops in a 40 um square of the south band
 were moved onto one point (``make check-floorplan-bad``: 19.3 um).
+
+Sign-off at the final size
+--------------------------
+
+Run 6a, ``make signoff`` on the first layout at 208 entries, failed four
+checks and the bench:
+
+::
+
+   fail slew/func/SS: 40 pins over; worst u_map_cache.set_extent[35]$_DFF_P_/SE 0.4225 ns (at most 0.32)
+   fail reset/rst_n: rst_n to u_ack_ingress.ack_read_valid: stage 1 of 2 (u_ack_ingress.ack_read_valid) must feed one flip-flop of its own clock and nothing else, and feeds u_ack_ingress.ack_read_intact, u_ack_ingress.ack_read_valid, u_ack_ingress.ack_ready and 1078 more
+   fail run/test=backpressure: BENCH FAIL cycle 25160 (backpressure): 4 of 212 writes done while host_cpl_ready was low never completed
+   fail drop/VDD: 3.5349 % (at most 3), 24.7 mV at u_egress_fifo.g_slice[2].u_store.g_64x64.u_macro
+   fail drop/VSS: 3.8341 % (at most 3), 26.8 mV at u_egress_fifo.g_slice[3].u_store.g_64x64.u_macro
+
+Coverage, mutants and the gate-level runs failed on the same bench run.
+
+- ``scan_en`` is constant in both modes, and a constant net shows repair no
+  slew, so its tree of small buffers from placement stayed. ``repair_design``
+  now runs with the test controls' case analysis lifted
+  (``repair_design_with_controls``), and the electrical check passes.
+- Synthesis had merged the reset bypass of ``rpe_reset_sync`` into the logic
+  behind it, where ``test_mode`` no longer held ``rst_n`` off the registers
+  in func mode. The selection is now a kept net.
+- The bench's backpressure run assumed 256 write tags when it held
+  acknowledgments back. It now takes the count that it measures.
+- The IR analysis counted every macro twice (``power_figures.rst``), which
+  the smaller die turned into a miss. The configuration now names the
+  macros' views without their placeholder power.
+
+Run 6, ``make signoff`` on the rebuilt layout of commit d2cdd1d, ended in
+``SIGNOFF PASS yelm_rpe: 28 passed``, and the project's own checks passed on
+the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 6
+   * - setup, func, SS
+     - +42.2 ps (shift +769.3 ps)
+   * - hold, FF, both modes
+     - +7.9 ps
+   * - IR drop
+     - 1.14% (8.0 mV)
+   * - power, TT, workload
+     - 57.2 mW, 42.1 mW of it the macros
+   * - placed cells
+     - 49,744 (the sign-off's count), 2.8% SLVT
+   * - clock at SS
+     - insertion 286 to 329 ps, skew 43 ps, worst clock-tree slew 53.4 ps
+   * - spares
+     - 1,316 (2.65%), every free row within 13.5 um of a cluster
+   * - DRC, router
+     - 0 and 0

@@ -109,3 +109,48 @@ counts global-route edges over the adjusted capacity.
      - 4 edges by 1 track, within the real capacity
      - 0
      - 19,912
+   * - old flow again at 256 entries, with the B0 hook nets kept
+     - ``final_size.rst``
+     - GDS, no sign-off
+     - 0 (layout tool, worst +39.9)
+     - 0
+     - +10.0, layout tool
+     - not kept
+     - not run
+     - not kept
+   * - delay cells, chains by leaf, both modes repaired, 256 entries
+     - ``final_size.rst``
+     - GDS, no sign-off
+     - 0 (layout tool, worst +24.1)
+     - 0
+     - +13.0, layout tool
+     - not kept
+     - not run
+     - not kept
+   * - routed trials at 192, 208 and 224 entries
+     - ``final_cell_count.rst``
+     - GDS, no sign-off
+     - 0 (layout tool, worst +32 to +47)
+     - 0
+     - +10.7 to +11.5, layout tool
+     - not kept
+     - not run
+     - not kept
+   * - first layout at 208 entries, S = 198.45 um, sign-off run 6a
+     - ``final_size.rst``
+     - GDS, full sign-off, FAIL
+     - 0
+     - 0
+     - passed
+     - none over the real capacity
+     - 0
+     - not kept
+   * - reset bypass kept, test-control slew, sign-off run 6
+     - ``final_size.rst``
+     - GDS, full sign-off, PASS
+     - 0 (worst +42.2)
+     - 0
+     - +7.9
+     - none over the real capacity
+     - 0
+     - 19,062
