@@ -765,9 +765,16 @@ B0).
        ``RESIDUE_COUNT``.
      - a spare flop, whose next state is the pulse, or its own value
        without a clearing write, and 0 in reset (two inverters, two NAND2
-       and an AOI22), and an AO22 that ORs it, with the read select, into
-       read data bit 2
-     - 1 flop and 6
+       and an AOI22); an AO22 beside the response registers that ORs it,
+       with the read select, into read data bit 2; and two inverter pairs
+       that repeat the pulse and the read select over their distance
+     - 1 flop and 10
+
+The residue pulse register ``event_pulses[5]`` stands about 130 um from the
+STATUS logic, and a spare gate on its net alone cut the setup slack of the
+counter behind it to 7.8 ps, so the pulse is repeated by a pair of spare
+inverters. The read select is repeated the same way, because loading
+``status_select`` directly cut its slack to 8 to 21 ps.
 
 The RMP hit register has no reset, since the stage's valid bit qualifies it,
 so nothing stands between it and the CMP hit in A0. The compare starts at the

@@ -8,17 +8,25 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 set block [ord::get_db_block]
-set rules $platform/rcx_patterns.rules
 
-extract_parasitics -ext_model_file $rules
+# timing before the change, on the start database's own parasitics
+read_spef [file rootname $::env(START_DB)].spef
 report_scenes "epoch before"
 
+# Repair may name a tie cell after the register that it serves, so only sequential
+# cells count.
 proc register {pattern} {
-    set cells [get_cells $pattern]
-    if {[llength $cells] != 1} {
-        error "respin: [llength $cells] registers match $pattern"
+    set insts {}
+    foreach cell [get_cells $pattern] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isSequential]} {
+            lappend insts $inst
+        }
     }
-    set inst [sta::sta_to_db_inst $cells]
+    if {[llength $insts] != 1} {
+        error "respin: [llength $insts] registers match $pattern"
+    }
+    set inst [lindex $insts 0]
     # the gate plan counts on the inverted output, the only one that SDFH has
     if {[$inst findITerm QN] eq "NULL" || [$inst findITerm Q] ne "NULL"} {
         error "respin: [$inst getName] has no lone QN output"
@@ -200,7 +208,10 @@ check_antennas -report_file $reports/9_epoch_antenna.rpt
 save_stage 9_epoch
 
 # timing on extracted parasitics
-extract_parasitics -ext_model_file $rules
+# The timer sees the extracted wires only once their SPEF is read back.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/9_epoch.spef
+read_spef $build/9_epoch.spef
 report_scenes epoch
 set changed [list [sta::db_to_sta_pin [$hit findITerm D]]]
 foreach row $taken {

@@ -8,17 +8,25 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 set block [ord::get_db_block]
-set rules $platform/rcx_patterns.rules
 
-extract_parasitics -ext_model_file $rules
+# timing before the change, on the start database's own parasitics
+read_spef [file rootname $::env(START_DB)].spef
 report_scenes "sticky before"
 
+# Repair may name a tie cell after the register that it serves, so only sequential
+# cells count.
 proc register {pattern} {
-    set cells [get_cells $pattern]
-    if {[llength $cells] != 1} {
-        error "respin: [llength $cells] registers match $pattern"
+    set insts {}
+    foreach cell [get_cells $pattern] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isSequential]} {
+            lappend insts $inst
+        }
     }
-    set inst [sta::sta_to_db_inst $cells]
+    if {[llength $insts] != 1} {
+        error "respin: [llength $insts] registers match $pattern"
+    }
+    set inst [lindex $insts 0]
     # the gate plan counts on the inverted output, the only one that SDFH has
     if {[$inst findITerm QN] eq "NULL" || [$inst findITerm Q] ne "NULL"} {
         error "respin: [$inst getName] has no lone QN output"
@@ -253,7 +261,7 @@ if {![llength $reset_candidates]} {
 global_route -start_incremental
 
 # sticky flop and its next state
-# D = (pulse | sticky & ~clear) & ~reset, as an AOI22 of the pulse's QN and
+# D = (pulse | sticky & ~clear) & ~reset, as an AOI22 of the inverted pulse and
 # x_n = ~(sticky & ~clear), with both B inputs on the reset.
 set status_point [middle [list [driver $status_write] [driver $read_data]]]
 set flop [take_spare flop "sticky bit" $status_point]
@@ -281,10 +289,24 @@ attach $hold_gate B $clear_net
 set hold_net [new_net residue_hold_n]
 attach $hold_gate Y $hold_net
 
+# The pulse register stands far from STATUS. An inverter beside it drives the long
+# wire and a second one at the AOI22 restores the polarity, so that the register's
+# own loads see only a short stub.
+set pulse_gate [take_spare inv_a "residue pulse" [centre $event]]
+attach $pulse_gate A [[$event findITerm QN] getNet]
+set pulse_net [new_net residue_pulse]
+attach $pulse_gate Y $pulse_net
+
 set next_gate [take_spare aoi "next state" [middle [list $hold_gate $flop]]]
 set reset_net [nearest_net $reset_candidates [centre $next_gate]]
 puts "sticky: reset taken from [$reset_net getName]"
-attach $next_gate A1 [[$event findITerm QN] getNet]
+
+set pulse_inverse_gate [take_spare inv_a "inverted residue pulse" [centre $next_gate]]
+attach $pulse_inverse_gate A $pulse_net
+set pulse_inverse_net [new_net residue_pulse_n]
+attach $pulse_inverse_gate Y $pulse_inverse_net
+
+attach $next_gate A1 $pulse_inverse_net
 attach $next_gate A2 $hold_net
 attach $next_gate B1 $reset_net
 attach $next_gate B2 $reset_net
@@ -294,21 +316,35 @@ attach $flop D $next_net
 
 # STATUS read data bit 2
 # The AO22 ORs the sticky bit, under the read select, into the old bit, and takes
-# over every load of it.
-set read_gate [take_spare mux "read data bit 2" [middle [list [driver $read_data] $sticky_gate]]]
+# over every load of it. The old bit is late, so the AO22 stands among the loads
+# and only short wires follow it. The read select also feeds the read mux ahead of
+# the old bit, so it reaches the AO22 through an inverter at its driver and a
+# second one at the AO22, which keep the long wire off it.
 set read_loads {}
 foreach iterm [$read_data getITerms] {
     if {[$iterm isInputSignal]} {
         lappend read_loads $iterm
     }
 }
+set read_gate [take_spare mux "read data bit 2" [middle [lmap iterm $read_loads {$iterm getInst}]]]
+
+set select_gate [take_spare inv_a "read select" [centre [driver $status_select]]]
+attach $select_gate A $status_select
+set select_inverse_net [new_net residue_select_n]
+attach $select_gate Y $select_inverse_net
+
+set select_restore_gate [take_spare inv_a "read select at the AO22" [centre $read_gate]]
+attach $select_restore_gate A $select_inverse_net
+set select_net [new_net residue_select]
+attach $select_restore_gate Y $select_net
+
 set read_net [new_net residue_read_data_2]
 foreach iterm $read_loads {
     attach [$iterm getInst] [[$iterm getMTerm] getName] $read_net
 }
 attach $read_gate A1 $read_data
 attach $read_gate A2 $read_data
-attach $read_gate B1 $status_select
+attach $read_gate B1 $select_net
 attach $read_gate B2 $sticky_value
 attach $read_gate Y $read_net
 
@@ -345,8 +381,10 @@ write_def $final/$::env(TOP).def
 write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_R] $final/$::env(TOP).v
 
 # timing on extracted parasitics
-extract_parasitics -ext_model_file $rules
+# The timer sees the extracted wires only once their SPEF is read back.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/$::env(TOP).spef
+read_spef $final/$::env(TOP).spef
 report_design_area
 report_scenes sticky
 set changed [list [sta::db_to_sta_pin [$flop findITerm D]]]

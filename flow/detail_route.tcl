@@ -27,6 +27,8 @@ check_antennas -report_file $reports/7_route_antenna.rpt
 save_stage 7_route
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports/7_route.spef
+read_spef $reports/7_route.spef
 report_design_area
 report_tns
 report_wns

@@ -9,8 +9,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 
 # timing of the routed database
+# The timer sees extracted wires only once they come back through a SPEF, so the
+# repair below would otherwise work on pin loads alone.
 set rules $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
+write_spef $reports/8_eco_before.spef
+read_spef $reports/8_eco_before.spef
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 > $reports/8_eco_hold_before.txt
@@ -45,6 +49,7 @@ write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_R] $final/$::e
 
 extract_parasitics -ext_model_file $rules
 write_spef $final/$::env(TOP).spef
+read_spef $final/$::env(TOP).spef
 report_design_area
 report_tns
 report_wns

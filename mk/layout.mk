@@ -10,7 +10,7 @@ CHECK_DIR = $(FLOW_DIR)/checks
 CLOCK_MAX_INSERTION = 400
 CLOCK_MAX_SKEW = 55
 
-.PHONY: signoff signoff-scripts signoff-scripts-bad check-routed check-clock-tree scan-shift \
+.PHONY: signoff-scripts signoff-scripts-bad check-routed check-clock-tree scan-shift \
     sim-four-state power-sources final-picture
 
 check-routed: $(FINAL_DEF)
@@ -82,10 +82,3 @@ final-picture: $(FINAL_DEF)
 	DEF=$(FINAL_DEF) PICTURE=$(FLOW_DIR)/reports/final.png RESOLUTION=0.2 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > /dev/null
 	convert $(FLOW_DIR)/reports/final.png -resize 640x640 -colors 64 PNG8:runs/layout.png
-
-# From a clean checkout: the layout to GDS, the sign-off command, then the scripts.
-# Both verdicts are printed before the target fails on either.
-signoff: $(FINAL_GDS) power-sources $(MACRO_VIEWS)
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record || status=$$?; \
-	$(MAKE) --no-print-directory signoff-scripts || status=1; \
-	exit $$status

@@ -12,3 +12,48 @@ ci-install:
 
 signoff-ci: $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff/ci
+
+# Stepping B0's own checks: the spares of each change, the layer comparison with A0,
+# equivalence with the B0 RTL, the scan shift and the four-state reset check.
+SIGNOFF_B0_OUT = $(BUILD)/signoff/b0
+B0_CHECK_DIR = $(B0_FLOW_DIR)/checks
+FOUR_STATE_B0_RTL = tb/asap7_cells.sv $(sort $(wildcard macros/*.sv)) $(B0_RTL_FILES) tests/cases/reset_outputs_tb.sv
+SIGNOFF_B0_SCRIPTS = check-spares compare-layers b0-equiv scan-shift-b0 sim-four-state-b0
+
+.PHONY: signoff signoff-scripts-b0 scan-shift-b0 sim-four-state-b0
+
+scan-shift-b0: $(B0_FINAL_DEF)
+	$(PYTHON) scripts/scan_shift.py --netlist $(B0_FINAL_NETLIST) --work $(B0_CHECK_DIR)/scan_shift \
+	    --simulator '$(GATE_SIMULATION)'
+
+sim-four-state-b0: $(B0_FINAL_DEF) $(B0_RTL_FILES) scan-shift-b0
+	@mkdir -p $(B0_CHECK_DIR)/four_state
+	printf '%s\n' $(abspath $(FOUR_STATE_B0_RTL)) > $(B0_CHECK_DIR)/four_state/rtl.f
+	$(call four_state_simulation,$(B0_CHECK_DIR)/four_state/rtl.f,reset_outputs_tb,1) > $(B0_CHECK_DIR)/four_state/rtl.log 2>&1 \
+	    || { tail -5 $(B0_CHECK_DIR)/four_state/rtl.log; exit 1; }
+	grep -H 'FOUR-STATE PASS' $(B0_CHECK_DIR)/four_state/rtl.log
+	grep -E '/(cells|stdcell)/' $(B0_CHECK_DIR)/scan_shift/files.f > $(B0_CHECK_DIR)/four_state/netlist.f
+	printf '%s\n' $(abspath $(sort $(wildcard macros/*.sv)) $(B0_FINAL_NETLIST) tests/cases/reset_outputs_tb.sv) \
+	    >> $(B0_CHECK_DIR)/four_state/netlist.f
+	$(call four_state_simulation,$(B0_CHECK_DIR)/four_state/netlist.f,reset_outputs_tb,1) -nospecify \
+	    > $(B0_CHECK_DIR)/four_state/netlist.log 2>&1 || { tail -5 $(B0_CHECK_DIR)/four_state/netlist.log; exit 1; }
+	grep -H 'FOUR-STATE PASS' $(B0_CHECK_DIR)/four_state/netlist.log
+
+signoff-scripts-b0: $(B0_FINAL_GDS)
+	@failed=""; for target in $(SIGNOFF_B0_SCRIPTS); do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-scripts-b0: failed:$$failed"; exit 1; fi; \
+	echo "signoff-scripts-b0: all passed"
+
+# From a clean checkout: both steppings to GDS, the sign-off command on each
+# configuration, then the project's own checks of each. Every verdict is printed
+# before the target fails on any of them.
+signoff: $(FINAL_GDS) $(B0_FINAL_GDS) $(B0_NETLIST) $(MACRO_VIEWS)
+	$(MAKE) --no-print-directory power-sources b0-power-sources
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record || status=1; \
+	signoff run $(B0_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_B0_OUT) --record || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts-b0 || status=1; \
+	exit $$status
