@@ -13,9 +13,8 @@ to the architecture is reviewed the same way and added here.
 
 Bench runs are named by their plusarg (``+test=NAME``). Layout runs are the
 first placement, the first full pass to GDS and sign-off, the floorplan
-check, the spare check and the B0 run. The B0
-respin is not built yet, and the parts of rows that need the B0 run stay open
-until it exists.
+check, the spare check and the B0 run (the respin on the frozen A0 layout and
+its sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +105,9 @@ until it exists.
      - Spare flops take their clock only from ungated ``clk`` leaves.
      - spare check, which fails on a spare flop on a gated net: all 94
        spare flops on ungated ``clk`` in the routed layout of the first full
-       pass. B0 run (not built yet): set, traffic stops, clear by write.
+       pass. ``+test=config`` under ``+stepping=b0``: set, traffic stops,
+       clear by write. B0 run: the sticky bit's spare flop is on an ungated
+       leaf.
    * - DR-9
      - At S of 202 um the forward path did not fit the upper half of the west
        arm. The band beside the notch is 81 um tall against 84 um data
@@ -156,8 +157,8 @@ until it exists.
      - EPOCH flops are kept beside the RMP hit register by a placement group,
        with a buffered read path in A0. The sticky bit's spare flop stands
        beside the STATUS logic, where the residue pulse already arrives.
-     - first placement: EPOCH placement. B0 run (not built yet): gates per
-       change, slew.
+     - first placement: EPOCH placement. B0 run: 16 and 11 spares, and the
+       sign-off's slew check of the B0 configuration.
    * - DR-14
      - ``rst_n`` alone while message 0, lap 0, to node 5 is outstanding. The
        ring restarts at ID 0, lap 0, the host repeats the write, and the old
@@ -200,7 +201,8 @@ until it exists.
      - A fill reads the set's four tags and writes the way that already holds
        the tag, else the named way (interface manual, Map entries and fills).
      - ``+test=fills``: two fills of one key naming different ways, then a
-       lookup. B0 run (not built yet): epoch miss and refill.
+       lookup. ``+test=review`` under ``+stepping=b0``: epoch miss and
+       refill.
    * - DR-18
      - The A0 router joins the CMP hit flop to the RMP hit register, or a
        spare input to its tie, on M1. B0 can't open those nets, since only V1
@@ -210,7 +212,8 @@ until it exists.
      - Signal routing starts at M2. Nets that B0 cuts and every spare pin are
        reached through their own V1 and carry no M1 wire (specification,
        Stepping B0).
-     - spare check, before A0 is frozen. B0 run (not built yet).
+     - spare check, before A0 is frozen. B0 run: the layer comparison finds
+       every layer below V1 identical.
    * - DR-19
      - With an 8-bit coarse time and ``TIMEOUT`` at 255, a message is expired
        only while its age is 255. A visit at age 254 and the next at age 0

@@ -16,7 +16,8 @@ handoff: handoff-a0 handoff-b0
 handoff-a0: $(HANDOFF_DIR)/a0/manifest.json
 handoff-b0: $(HANDOFF_DIR)/b0/manifest.json
 
-# The views of one stepping: $(call handoff_views,STEPPING,LAYOUT_DIR,RESPIN_FILES,MANIFEST_OPTIONS).
+# The views of one stepping:
+# $(call handoff_views,STEPPING,LAYOUT_DIR,RESPIN_FILES,MANIFEST_OPTIONS,REPORTS).
 # Every view is made again when a file of the final layout changes, which the
 # checksums tell, whatever the folder, and the manifest when the list of respin
 # scripts changes.
@@ -59,17 +60,24 @@ $(HANDOFF_DIR)/$(1)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(1)/$(TOP)_%.sdc $(HANDOFF_LOG
 $(HANDOFF_DIR)/$(1)/manifest.json: $(addprefix $(HANDOFF_DIR)/$(1)/$(TOP),.gds .v .spef .lef \
         $(foreach scene,$(HANDOFF_SCENES),_$(scene).sdc _$(scene).lib)) \
         $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_LOGS)/$(1)/check_$(scene).txt) scripts/handoff_manifest.py $(3) \
-        $(HANDOFF_LOGS)/$(1)/respin
+        $(HANDOFF_LOGS)/$(1)/respin $(addprefix $(HANDOFF_DIR)/$(1)/,$(5))
 	rm -rf $$(@D)/eco $$@
 	mkdir $$(@D)/eco
 	$(if $(3),cp $(3) $$(@D)/eco/)
 	$(PYTHON) scripts/handoff_manifest.py --folder $$(@D) --stepping $(1) --layout $(2) \
 	    --layout-sums $(HANDOFF_LOGS)/$(1)/layout.sha256 \
-	    --checks $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_LOGS)/$(1)/check_$(scene).txt) $(4) --out $$@
+	    --checks $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_LOGS)/$(1)/check_$(scene).txt) $(4) \
+	    $(if $(5),--reports $(5)) --out $$@
 endef
 
 $(eval $(call handoff_views,a0,$(HANDOFF_A0_DIR),,--base))
-$(eval $(call handoff_views,b0,$(HANDOFF_B0_DIR),$(HANDOFF_RESPIN),--respin $(HANDOFF_RESPIN)))
+$(eval $(call handoff_views,b0,$(HANDOFF_B0_DIR),$(HANDOFF_RESPIN),--respin $(HANDOFF_RESPIN),layer_comparison.txt))
+
+# B0's folder also holds the layer comparison with A0.
+$(HANDOFF_DIR)/b0/layer_comparison.txt: $(HANDOFF_LOGS)/a0/layout.sha256 $(HANDOFF_LOGS)/b0/layout.sha256 scripts/compare_layers.py
+	@mkdir -p $(@D)
+	set -o pipefail; $(COMPARE_LAYERS) --a0 $(HANDOFF_A0_DIR)/$(TOP).gds --b0 $(HANDOFF_B0_DIR)/$(TOP).gds > $@.new
+	mv $@.new $@
 
 # Each fault must be found by its check: a tighter input budget and a sourced helper
 # by the constraint check, and a missing supply pin, a sourced helper and a missing

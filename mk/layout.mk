@@ -10,7 +10,7 @@ CHECK_DIR = $(FLOW_DIR)/checks
 CLOCK_MAX_INSERTION = 400
 CLOCK_MAX_SKEW = 55
 
-.PHONY: signoff-scripts signoff-scripts-bad check-routed check-clock-tree scan-shift \
+.PHONY: b0-room signoff-scripts signoff-scripts-bad check-routed check-clock-tree scan-shift \
     sim-four-state power-sources final-picture
 
 check-routed: $(FINAL_DEF)
@@ -82,3 +82,9 @@ final-picture: $(FINAL_DEF)
 	DEF=$(FINAL_DEF) PICTURE=$(FLOW_DIR)/reports/final.png RESOLUTION=0.2 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > /dev/null
 	convert $(FLOW_DIR)/reports/final.png -resize 640x640 -colors 64 PNG8:runs/layout.png
+
+# The A0 paths that the B0 respin lengthens, with their slack and the distance to
+# the nearest free spares, on the final A0 layout.
+b0-room: $(FINAL_DEF)
+	START_DB=$(FINAL_DIR)/$(TOP).odb $(call layout_stage,flow/b0_room.tcl,$(FLOW_DIR)/logs/b0_room.log)
+	grep '^room:' $(FLOW_DIR)/logs/b0_room.log

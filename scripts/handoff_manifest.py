@@ -102,6 +102,7 @@ def main():
     parser.add_argument("--checks", nargs="*", default=[], help="summaries of the constraint checks")
     parser.add_argument("--respin", nargs="*", default=[], help="respin scripts copied into eco/")
     parser.add_argument("--base", action="store_true", help="the stepping is the base layout, without respin scripts")
+    parser.add_argument("--reports", nargs="*", default=[], help="reports that the folder holds beside the views")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     folder = arguments.folder
@@ -109,6 +110,8 @@ def main():
 
     # views
     views = expected_views()
+    for name in arguments.reports:
+        views[name] = {"view": "report"}
     found = sorted(name for name in os.listdir(folder) if name not in ("eco", os.path.basename(arguments.out)))
     for name in sorted(set(found) - set(views)):
         faults.append(f"{name} is no hand-off view")
