@@ -9,11 +9,10 @@ typical-only views, and draws nothing above M7.
 
 The outline, pins, straps and scan chains below were read from the final
 DEF of commit 64bfe38, built by ``make gds`` at S = 198.45 um and 208 join
-entries. Timing, power and IR figures come from sign-off run 5, ``make
-signoff`` on a clean checkout of commit a3afc11 at S = 201.15 um (run record
-First full sign-off of the routed layout, Run 5), and the power breakdown
-from the layout of commit 97a9269 at the same size (run record Power figures
-of the sign-off). These are to be taken again from the next full sign-off.
+entries, and the frozen A0 of commit 234f3fd has the same outline, pins and
+grid. Timing, power and IR figures come from sign-off run 7, ``make signoff``
+on a clean checkout of commit 234f3fd (run records A0 at its final size and
+Stepping B0 on the frozen A0 layout).
 
 Outline
 -------
@@ -197,17 +196,15 @@ with supply sources at those crossings only. The sign-off took M8 straps
 crossings for each net at S = 198.45 um and gave 158 at 201.15 um
 (``scripts/power_sources.py``, whose constants are changed to the chip's
 positions once these are fixed). The block's 3% per rail is its own share of
-the chip's drop, and the chip's drop down to the M8 straps adds to it. Run 5
-measured 2.08% on VDD and 2.06% on VSS (14.5 mV), worst at the egress FIFO
-macros under the notch. That analysis counts each macro's power twice. With
-the macros at the specification's 2 mW (3 mW for a 256 x 128), the layout of
-commit 97a9269 dropped 0.75% on VDD and 1.26% on VSS.
+the chip's drop, and the chip's drop down to the M8 straps adds to it. Run 7
+measured 1.07% on VDD (7.5 mV) and 1.14% on VSS (8.0 mV), worst at the egress
+FIFO macros under the notch, with each macro at the specification's 2 mW
+(3 mW for a 256 x 128).
 
-The block draws 118.8 mW at the typical corner on the workload in run 5, of
-which 16.0 mW is standard cells. The remaining 102.8 mW is the macros' Liberty
-views (60.8 mW) with the specification's macro power (42.0 mW) added on top.
-With the macros at the specification's figures alone, the block draws about
-58 mW.
+The block draws 57.2 mW at the typical corner on the workload in run 7, of
+which 42.1 mW is the macros at the specification's figures and 15.1 mW the
+standard cells. The macros' own Liberty views carry placeholder power, which
+the analysis leaves out (run record Power figures of the sign-off).
 
 The chip may route its own straps and signals on M8 and M9 over the whole
 block, since the block draws nothing above M7.
@@ -239,7 +236,7 @@ Clocks and resets
 
 The chip's clock tree must balance each neighbour's port registers against
 the block's port registers, which sit at the mean clock arrival inside the
-block. Run 5 measured that arrival from each clock pin as follows:
+block. Run 7 measured that arrival from each clock pin as follows:
 
 .. list-table::
    :header-rows: 1
@@ -250,17 +247,17 @@ block. Run 5 measured that arrival from each clock pin as follows:
      - TT
      - FF
    * - ``clk``
-     - 307 ps
-     - 218 ps
-     - 168 ps
+     - 285 ps
+     - 201 ps
+     - 154 ps
    * - ``ref_clk``
-     - 41 ps
-     - 28 ps
-     - 21 ps
+     - 45 ps
+     - 31 ps
+     - 23 ps
 
-Every port register is within 17.7 ps of that arrival (limit 5% of the
-period), and the insertion delay over all sinks, macros included, is 313 to
-353 ps at SS.
+Every port register is within 17.6 ps of that arrival (limit 5% of the
+period), and the insertion delay over all sinks, macros included, is 286 to
+329 ps at SS.
 
 The two resets need no order between them. Each may be asserted alone, and
 at power-up both are asserted while both clocks run, each for at least its
@@ -351,8 +348,8 @@ The flops are ``SDFH`` cells whose scan path runs through the inverting QN
 output, so each chain inverts at every flop, and the pattern at ``scan_out``
 is the one shifted in, inverted when the chain length is odd. Chain ``n`` runs
 from ``scan_in[n]`` to ``scan_out[n]``. The lengths change with the cell
-count. Run 5 shifted through all 16 chains on the final netlist (``make
-scan-shift``).
+count. Run 7 shifted through all 16 chains on the final netlists of A0 and B0 (``make
+scan-shift`` and ``make scan-shift-b0``).
 
 Stepping B0
 -----------
@@ -402,22 +399,21 @@ them is an estimate:
    :widths: 34 22 44
 
    * - figure
-     - run 5
+     - run 7
      - what rests on the typical-only view
    * - setup and hold on paths through a macro
      - no path misses
      - macro clock-to-output, setup and hold, derated 10% both ways at every
        corner
    * - clock skew over all sinks
-     - 40 ps at SS
+     - 43 ps at SS
      - the macro clock pins' load
    * - power, typical corner, workload
-     - 118.8 mW
-     - 60.8 mW from the macros' Liberty views plus 42.0 mW from the
-       specification's 2 mW a macro (3 mW for a 256 x 128), which the
-       analysis adds on top
+     - 57.2 mW
+     - 42.1 mW from the specification's 2 mW a macro (3 mW for a 256 x 128),
+       with the views' own placeholder power left out
    * - static IR drop
-     - 2.08% VDD, 2.06% VSS
+     - 1.07% VDD, 1.14% VSS
      - the macro currents of the power figure, which are largest at the
        egress FIFO regfiles
    * - DRC, LVS and the layer comparison

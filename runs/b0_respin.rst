@@ -120,8 +120,61 @@ that reaches a spare pin can't pass ``layers = ["M1"]``:
 
 ::
 
-   fail layer/M1: 56 changes: _000644_ (VIA12 new at 130.653 82.269), _000646_ (VIA12 new at 124.065 55.737), ...
+   OPEN  frozen       4 of 5 items passed, 168 s
+           fail layer/M1: 58 changes: _00645_ (VIA12 new at 122.931 50.679), _00647_ (VIA12 new at 124.065 63.801), ...
 
 That item stands in ``signoff/pending`` as a fault of the command, with the
 layer comparison in its place. Placement, base layers, pins and outline pass
 the frozen check.
+
+Sign-off
+--------
+
+Run 7, ``make signoff`` on a clean checkout of commit 234f3fd, built A0,
+then B0 from A0's database, and ran the command on both configurations:
+
+::
+
+   SIGNOFF PASS yelm_rpe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN yelm_rpe_b0 (not signed off): 27 passed; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The lock check had nothing to compare in the clean checkout, which has no
+locked copy beside it; in the working checkout it passes. B0's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0
+     - B0
+   * - setup, func, SS
+     - +42.3 ps
+     - +42.4 ps
+   * - hold, FF, both modes
+     - +2.9 ps
+     - +2.9 ps
+   * - IR drop, VSS
+     - 1.14%
+     - 1.14%
+   * - power
+     - 57.2 mW
+     - 57.2 mW
+   * - cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0 (goals)
+   * - nets routed again
+     -
+     - 62
+   * - mutants
+     - 30 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+The B0 RTL draws a different set of mutants. Two survived: the join
+tracker's group-any term of entry 86 stuck at 0, and bit 21 of the data that
+bank 1's holding queue keeps inverted. Both lie in logic that A0 shares, and
+the bench gets cases for them.
+
+The project's own B0 checks passed on the same layout: the spares of each
+change (16 and 11), the layer comparison, equivalence with the B0 RTL in two
+steps, the scan shift through all 16 chains and the four-state reset check on
+the B0 RTL and netlist.

@@ -93,35 +93,49 @@ Hold cells in the routed layout, by the endpoint that each delays
    * - class
      - old flow, 256 entries
      - this flow, 256 entries
-     - this flow, 208 entries (final)
+     - this flow, 208 entries, first layout
+     - final A0, sign-off run 7
    * - scan links
      - 2,646
      - 493
      - 463
+     - 555
    * - macro inputs
      - 1,805
      - 1,407
      - 1,266
+     - 1,398
    * - functional paths
      - 1,188
      - 938
      - 825
+     - 1,336
    * - reset
      - 12 (the fixed delay)
+     - 2
      - 2
      - 2
    * - output ports
      - 25
      - 83
      - 182
+     - 4
    * - all
      - 5,676
      - 2,923
      - 2,738
+     - 3,295
    * - final cells
      - 55,833
      - 53,076
      - 49,948
+     - 49,715
+
+The final layout carries more hold cells than the first one at 208 entries,
+because the later fixes (a kept reset bypass, slew repair on the test-control
+nets, and the ECO stage timed on its real extraction) moved the placement and
+the tree, and hold repair at the tree and at global routing pads every
+endpoint under its 10 ps margin.
 
 The macro inputs keep most of the remaining cells, because every macro
 input needs 50 ps of hold at each corner. The old flow's count of 5,664 hold
@@ -133,8 +147,8 @@ Final size
 
 ``final_cell_count.rst`` has the routed trials at 192, 208 and 224 entries.
 JOIN_ENTRIES is 208 and S is 198.45 um, which gives 53.3% over the L at
-synthesis. The final layout holds 49,948 cells, 0.1% under 50,000, with
-1,316 spares (2.64%).
+synthesis. The final layout of sign-off run 7 holds 49,697 placed cells by
+the sign-off's count, 0.6% under 50,000, with 1,316 spares (2.65%).
 
 Spare sites
 -----------

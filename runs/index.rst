@@ -154,3 +154,21 @@ counts global-route edges over the adjusted capacity.
      - none over the real capacity
      - 0
      - 19,062
+   * - clean checkout of 234f3fd, ``make signoff``, sign-off run 7, A0
+     - ``final_size.rst``
+     - GDS, full sign-off, PASS
+     - 0 (worst +42.3)
+     - 0
+     - +2.9
+     - none over the real capacity
+     - 0
+     - 19,069
+   * - the same run, B0 from the frozen A0 database
+     - ``b0_respin.rst``
+     - GDS, full sign-off, OPEN (frozen, a fault of the command)
+     - 0 (worst +42.4)
+     - 0
+     - +2.9
+     - not run (incremental route of 62 nets)
+     - 0
+     - 19,069

@@ -3,16 +3,33 @@ yelm_rpe,bench_ack_per_kcycle,1000
 yelm_rpe,bench_completion_latency_cycles,5
 yelm_rpe,bench_hit_latency_cycles,9
 yelm_rpe,bench_replica_per_kcycle,1000
-yelm_rpe,cell_area_um2,7917.42
+yelm_rpe,cell_area_um2,7924.67
 yelm_rpe,core_area_um2,38529.8
 yelm_rpe,die_area_um2,39382.4
 yelm_rpe,excepted_endpoints,18
 yelm_rpe,exceptions,8
-yelm_rpe,hold_slack_ns,0.007906
+yelm_rpe,hold_slack_ns,0.002863
 yelm_rpe,max_delays_ns,1
 yelm_rpe,period_ns,1.111
-yelm_rpe,power_mw,57.2285
-yelm_rpe,setup_slack_ns,0.042202
+yelm_rpe,power_mw,57.2412
+yelm_rpe,setup_slack_ns,0.042294
 yelm_rpe,synth_cells,40106
 yelm_rpe,timed_endpoints,47983
-yelm_rpe,wire_length_um,496024
+yelm_rpe,wire_length_um,495966
+yelm_rpe_b0,bench_ack_per_kcycle,1000
+yelm_rpe_b0,bench_completion_latency_cycles,5
+yelm_rpe_b0,bench_hit_latency_cycles,9
+yelm_rpe_b0,bench_replica_per_kcycle,1000
+yelm_rpe_b0,cell_area_um2,7924.67
+yelm_rpe_b0,core_area_um2,38529.8
+yelm_rpe_b0,die_area_um2,39382.4
+yelm_rpe_b0,excepted_endpoints,18
+yelm_rpe_b0,exceptions,8
+yelm_rpe_b0,hold_slack_ns,0.002865
+yelm_rpe_b0,max_delays_ns,1
+yelm_rpe_b0,period_ns,1.111
+yelm_rpe_b0,power_mw,57.1974
+yelm_rpe_b0,setup_slack_ns,0.042398
+yelm_rpe_b0,synth_cells,40451
+yelm_rpe_b0,timed_endpoints,47985
+yelm_rpe_b0,wire_length_um,496827
