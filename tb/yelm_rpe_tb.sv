@@ -26,6 +26,7 @@ module yelm_rpe_tb;
   localparam int READY_NEVER = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_BURSTS = 3;
+  localparam int READY_ONCE = 4;
 
   localparam int CREDIT_PROMPT = 0;
   localparam int CREDIT_WITHHOLD = 1;
@@ -1671,6 +1672,7 @@ module yelm_rpe_tb;
         READY_ALWAYS: return 1'b1;
         READY_NEVER: return 1'b0;
         READY_RANDOM: return chance(50);
+        READY_ONCE: return 1'b1;
         default: begin
           if (left <= 0) begin
             level = !level;
@@ -2533,6 +2535,39 @@ module yelm_rpe_tb;
       end
     endfunction
 
+    // one bank's sub-acknowledgments held, then sent back to back while headers keep
+    // coming, so that the bank's new messages are built while it is read in every cycle
+    task bank_floods();
+      transport_defaults();
+      feed_extents_max = 1;
+      feeding = 1'b1;
+      step(200);
+      for (int round = 0; round < 12; round++) begin
+        int bank;
+        int held;
+        bank = round % 4;
+        held = rand_range(40, 100);
+        hold_next = held;
+        held_acks.delete();
+        while (held_acks.size() < held) step(1);
+        while (held_acks.size() > 0) begin
+          ack_t a;
+          a = ack_t'(held_acks[0]);
+          if (int'(a.msg_id[1:0]) == bank) begin
+            direct_data.push_back(held_acks[0]);
+            direct_when.push_back(0);
+          end else begin
+            pool_add(held_acks[0], rand_range(1, 40));
+          end
+          void'(held_acks.pop_front());
+        end
+        step(rand_range(80, 160));
+      end
+      feeding = 1'b0;
+      wait_quiet();
+      check_registers();
+    endtask
+
     task run_acks();
       power_up(2, 64);
       fill_workload_map(3);
@@ -2589,6 +2624,8 @@ module yelm_rpe_tb;
       feeding = 1'b0;
       wait_quiet();
       check_registers();
+
+      bank_floods();
 
       // A fifth of the acknowledgments lost in a full stream, so that both event slots
       // fill behind counted acknowledgments. Every loss must still expire in its window.
@@ -2983,6 +3020,59 @@ module yelm_rpe_tb;
       end
     endtask
 
+    // every write tag done alone behind completions held at the port, in random order
+    task done_one_at_a_time(int tags);
+      logic [47:0] cookies [$];
+      longint start;
+      int missing;
+      fill(map_key(12'd6, 29'd0), 0, 1'b1, random_entry(1));
+      wait_quiet();
+      transport_defaults();
+
+      // four writes done at the lookup wait for the port
+      cpl_ready_mode = READY_NEVER;
+      for (int i = 0; i < 4; i++) send(new_write(12'd7, 0, 40'(i) * 2048, 1));
+      step(100);
+
+      // every tag in use, each write with one acknowledgment held
+      hold_next = tags;
+      held_acks.delete();
+      for (int i = 0; i < tags; i++) begin
+        descriptor_t d;
+        d = new_write(12'd6, 0, 40'(rand_range(0, 2000)), rand_range(1, 40));
+        cookies.push_back(d.cookie);
+        send(d);
+      end
+      start = cycle;
+      while (held_acks.size() < tags && cycle - start < 3000) step(1);
+      if (held_acks.size() < tags) fail($sformatf("bench: %0d of %0d writes sent their header", held_acks.size(), tags));
+
+      // one write done, then one completion taken
+      while (held_acks.size() > 0) begin
+        int pick;
+        pick = rand_range(0, held_acks.size() - 1);
+        direct_data.push_back(held_acks[pick]);
+        direct_when.push_back(0);
+        held_acks.delete(pick);
+        while (direct_data.size() > 0 || ack_active) step(1);
+        step(12);
+        cpl_ready_mode = READY_ONCE;
+        while (cpl_ready_mode == READY_ONCE) step(1);
+      end
+      cpl_ready_mode = READY_ALWAYS;
+      start = cycle;
+      missing = cookies.size();
+      while (missing > 0 && cycle - start < 200) begin
+        step(1);
+        missing = 0;
+        foreach (cookies[i]) if (!cookies_done.exists(cookies[i])) missing++;
+      end
+      $display("writes done one at a time: %0d, the last completed %0d cycles after host_cpl_ready rose", cookies.size(), cycle - start);
+      if (missing > 0)
+        fail($sformatf("%0d of %0d writes done one at a time with host_cpl_ready low never completed", missing, cookies.size()));
+      wait_quiet();
+    endtask
+
     task run_backpressure();
       int tags_in_use;
       int tags_again;
@@ -3057,6 +3147,7 @@ module yelm_rpe_tb;
       if (tags_again != tags_in_use) fail($sformatf("%0d writes in progress at once after the tags were freed, %0d before", tags_again, tags_in_use));
       release_held(READY_RANDOM, 1500);
       park_every_tag(tags_in_use);
+      done_one_at_a_time(tags_in_use);
 
       // a burst of misses with cfg_out_ready low
       cfg_out_ready_mode = READY_NEVER;
@@ -3968,6 +4059,7 @@ module yelm_rpe_tb;
       bit cpl_level;
       bit cfg_level;
       cpl_level = ready_level(cpl_ready_mode, cpl_burst_left, cpl_burst_level);
+      if (cpl_ready_mode == READY_ONCE) cpl_ready_mode = READY_NEVER;
       cfg_level = ready_level(cfg_out_ready_mode, cfg_burst_left, cfg_burst_level);
       cpl_ready_next = garbage ? 1'($urandom) : cpl_level;
       cfg_out_ready_next = garbage ? 1'($urandom) : cfg_level;
