@@ -34,3 +34,25 @@ variable ``B0_RTL_FILES`` lists the patched files in the order of
 
 A patch is made with ``git diff`` on a copy of ``rtl/`` in which only that
 change has been made, so that its paths start with ``rtl/``.
+
+The layout of B0 is made by two scripts on the routed A0 database, run by
+``make b0-layout`` in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - script
+     - change
+   * - ``respin_epoch.tcl``
+     - 8 XNOR2, a NOR2, NAND2 and NOR2 tree and an AO22 ahead of ``hit_q``,
+       16 spare cells
+   * - ``respin_sticky.tcl``
+     - the sticky bit's spare flop and its next-state gates, the AO22 on
+       read data bit 2 and two inverter pairs, 11 spare cells
+
+Each script takes the free spare of each kind nearest to the points that it
+joins, moves its used inputs off the cluster's tie net, and routes the changed
+nets on M2 to M7 with the fill in place. It adds, removes, resizes and moves
+no cell, and writes the spares that it took beside its database, which
+``make check-spares`` reads.
