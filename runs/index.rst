@@ -172,3 +172,12 @@ counts global-route edges over the adjusted capacity.
      - not run (incremental route of 62 nets)
      - 0
      - 19,069
+   * - release runs of d9e6825, both configurations
+     - ``release_1.0.rst``
+     - release bars: A0 PASS, B0 FAIL on frozen alone
+     - 0 (worst +42.3)
+     - 0
+     - +2.9
+     - as run 7
+     - 0
+     - 19,069
