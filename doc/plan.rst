@@ -871,9 +871,11 @@ has no more sites than clusters. A site that falls on a macro, its halo or the
 notch moves to the nearest free rows. A site pushed off a macro can leave the
 rows on the macro's far side bare, so the sites are then moved, one at a time,
 toward the free-row point farthest from any site, as long as that shortens the
-largest gap. At S = 198.45 um this gives 94 clusters on 10 columns by 11 rows,
-1,316 spares, and no point of the free rows farther than 13.6 um from a
-cluster. Trials at S from 197.1 to 201.15 um stayed within 14.2 um (Size).
+largest gap. Where a point stays beyond 14.5 um, a site is added there, within
+3% of the instances. At S = 198.45 um this gives 94 clusters on 10 columns by
+11 rows, 1,316 spares, and no point of the free rows farther than 13.5 um
+from a cluster in the final layout. Trials at S from 197.1 to 199.8 um stayed
+within 14.2 um without an added site (run record A0 at its final size).
 
 Each spare flop is connected before the clock tree is built to the nearest
 clock net that no clock gate drives, and it joins a scan chain. The spare
