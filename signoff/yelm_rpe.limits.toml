@@ -85,4 +85,4 @@ max = 6
 
 [[goal]]
 figure = "die_area_um2"
-max = 40462
+max = 39383

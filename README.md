@@ -34,7 +34,7 @@ estimates.
 | placed cells | about 50,000 (estimate), 100,000 at most | 49,697, of them 3,295 hold cells | 49,697, no cell added, removed, resized or moved |
 | SLVT share | 28% of cells | 2.8% | 2.8% |
 | utilization of the L-shaped core | 53% at synthesis | 53.3% at synthesis, 59.2% routed | the same |
-| die | at most 40,462 um2 | 39,382 um2 (198.45 um square) | the same outline |
+| die | at most 39,383 um2 | 39,382 um2 (198.45 um square) | the same outline |
 | spare cells | 2 to 3% of instances, within about 15 um | 1,316 in 94 clusters, 2.65%, every free row within 13.5 um | 16 taken by the epoch change, 11 by the sticky bit (at most 30 each) |
 | M1 and the layers below it | identical in A0 and B0 | | identical by the layer comparison; the sign-off's frozen check reads V1 vias as M1 (open, see below) |
 | clock insertion delay, all sinks, SS | 400 ps | 286 to 329 ps | the same tree |
