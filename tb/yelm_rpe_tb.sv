@@ -116,6 +116,9 @@ module yelm_rpe_tb;
   real     clk_period = 1.111;
   real     cycles_per_us = 900.09;
   realtime clk_high_time = 0.556;
+  // times of the last rising edges, for drivers of the asynchronous inputs
+  realtime clk_rise_last = 0;
+  realtime ref_rise_last = 0;
   realtime clk_low_time = 0.555;
 
   // register model
@@ -175,6 +178,11 @@ module yelm_rpe_tb;
   int          write_header_extent [SLOTS];
   int          write_header_replica [SLOTS];
   int          write_miss_extent [SLOTS];
+  // miss requests not yet given to a write, oldest first (see resolve_misses)
+  int          miss_wait_tag [$];
+  int          miss_wait_extent [$];
+  logic [40:0] miss_wait_key [$];
+  longint      miss_wait_cycle [$];
   int          write_open [SLOTS];
   int          write_expired [SLOTS];
   int          write_races [SLOTS];
@@ -765,15 +773,19 @@ module yelm_rpe_tb;
       return 1'b0;
     endfunction
 
-    function void learn_tag(int slot, int tag);
+    // A header shows a tag that its write holds, since the write completes only after
+    // every message of it is acknowledged or timed out; the check runs only then. A miss
+    // request can leave after its write's completion, when the tag may already be reused.
+    function void learn_tag(int slot, int tag, bit held);
       if (write_tag[slot] >= 0) return;
-      foreach (active_slots[i]) begin
-        int other;
-        other = active_slots[i];
-        if (other != slot && write_tag[other] == tag && write_busy(other))
-          fail($sformatf("write tag %0d given to cookie %h while cookie %h still has live messages",
-                         tag, write_desc[slot].cookie, write_desc[other].cookie));
-      end
+      if (held && !write_done[slot])
+        foreach (active_slots[i]) begin
+          int other;
+          other = active_slots[i];
+          if (other != slot && write_tag[other] == tag && write_busy(other))
+            fail($sformatf("write tag %0d given to cookie %h while cookie %h still has live messages",
+                           tag, write_desc[slot].cookie, write_desc[other].cookie));
+        end
       write_tag[slot] = tag;
     endfunction
 
@@ -925,7 +937,8 @@ module yelm_rpe_tb;
         end
       end else begin
         void'(header_fits(slot, h, 1'b1));
-        learn_tag(slot, int'(h.write_tag));
+        learn_tag(slot, int'(h.write_tag), 1'b1);
+        resolve_misses(1'b0);
         if (h.generation != generation &&
             !(h.generation == generation_before && write_accept[slot] <= generation_cycle + 4))
           fail($sformatf("header generation %0d, CONTROL.GENERATION is %0d", h.generation, generation));
@@ -1066,6 +1079,26 @@ module yelm_rpe_tb;
       if (c.miss && !miss_certain && !miss_possible) fail($sformatf("completion of cookie %h has miss set, no extent missed", c.cookie));
       if (!c.miss && miss_certain) fail($sformatf("completion of cookie %h has miss clear, an extent missed", c.cookie));
 
+      // with miss set and no miss request seen, an extent that alone can have missed did
+      if (c.miss && !miss_certain) begin
+        int only;
+        int possible;
+        only = -1;
+        possible = 0;
+        for (int x = 0; x < write_extents[slot]; x++) begin
+          load_choices(slot, x);
+          if (!extent_header_seen[slot][x] && scratch_any(0)) begin
+            only = x;
+            possible++;
+          end
+        end
+        if (possible == 1) begin
+          load_choices(slot, only);
+          scratch_keep(0);
+          store_choices(slot, only);
+        end
+      end
+
       // with miss clear every extent hit, which settles lookups that met a fill
       if (!c.miss)
         for (int x = 0; x < write_extents[slot]; x++) begin
@@ -1090,6 +1123,7 @@ module yelm_rpe_tb;
       cookies_done[c.cookie] = int'(cycle);
       cookies_timeout[c.cookie] = c.timeout;
       try_finalize(slot);
+      resolve_misses(1'b0);
     endfunction
 
     function void release_slot(int slot);
@@ -1148,6 +1182,7 @@ module yelm_rpe_tb;
 
     function void finalize_all();
       int pending [$];
+      resolve_misses(1'b1);
       pending = active_slots;
       foreach (pending[i]) begin
         if (!write_used[pending[i]]) continue;
@@ -1157,27 +1192,60 @@ module yelm_rpe_tb;
     endfunction
 
     function void process_miss(logic [63:0] data);
-      int tag;
-      int x;
-      logic [40:0] key;
-      int slot;
-      tag = int'(data[55:48]);
-      x = int'(data[47:42]);
-      key = data[40:0];
       if (data[41] !== 1'b0) fail("miss request bit 41 not zero");
-      slot = -1;
-      foreach (active_slots[i])
-        if (miss_fits(active_slots[i], tag, x, key, 1'b0)) begin
-          slot = active_slots[i];
-          break;
+      miss_wait_tag.push_back(int'(data[55:48]));
+      miss_wait_extent.push_back(int'(data[47:42]));
+      miss_wait_key.push_back(data[40:0]);
+      miss_wait_cycle.push_back(cycle);
+      resolve_misses(1'b0);
+    endfunction
+
+    // Miss requests leave in lookup order and name the write only by its tag, which the
+    // bench learns from the write's first header or miss request. When two open writes
+    // share the key and either may have missed (an EPOCH write lets an extent in the
+    // block use the old or the new value), the request waits until a header, a
+    // completion or another miss request leaves one write that fits. Requests are given
+    // out oldest first, so that a later request never settles an earlier one's write.
+    // With settle set, the outputs have nothing more to tell, and the oldest write that
+    // must miss, else the oldest that fits, takes the request.
+    function bit extent_must_miss(int slot, int x);
+      load_choices(slot, x);
+      return !scratch_any(1);
+    endfunction
+
+    function void resolve_misses(bit settle);
+      while (miss_wait_tag.size() > 0) begin
+        int tag;
+        int x;
+        logic [40:0] key;
+        int fits [$];
+        tag = miss_wait_tag[0];
+        x = miss_wait_extent[0];
+        key = miss_wait_key[0];
+        foreach (active_slots[i])
+          if (miss_fits(active_slots[i], tag, x, key, 1'b0)) fits.push_back(active_slots[i]);
+        if (fits.size() > 1) begin
+          // The oldest write that fits looks up first, so if it must miss, the request
+          // is its own. When settling, a write that must miss goes before one that may hit.
+          int pick;
+          pick = -1;
+          foreach (fits[i])
+            if (pick < 0 && extent_must_miss(fits[i], x) && (settle || i == 0)) pick = i;
+          if (pick < 0 && !settle) return;
+          if (pick > 0) fits[0] = fits[pick];
         end
-      if (slot < 0) begin
-        fail($sformatf("miss request matches no write: tag %0d extent %0d key %h", tag, x, key));
-        return;
+        void'(miss_wait_tag.pop_front());
+        void'(miss_wait_extent.pop_front());
+        void'(miss_wait_key.pop_front());
+        void'(miss_wait_cycle.pop_front());
+        if (fits.size() == 0) begin
+          fail($sformatf("miss request matches no write: tag %0d extent %0d key %h", tag, x, key));
+          continue;
+        end
+        void'(miss_fits(fits[0], tag, x, key, 1'b1));
+        learn_tag(fits[0], tag, 1'b0);
+        if (write_done[fits[0]]) try_finalize(fits[0]);
       end
-      void'(miss_fits(slot, tag, x, key, 1'b1));
-      learn_tag(slot, tag);
-      if (write_done[slot]) try_finalize(slot);
     endfunction
 
     // stepping B0 register model
@@ -1453,6 +1521,11 @@ module yelm_rpe_tb;
     // reset of the model
 
     function void model_reset();
+      resolve_misses(1'b1);
+      miss_wait_tag.delete();
+      miss_wait_extent.delete();
+      miss_wait_key.delete();
+      miss_wait_cycle.delete();
       active_slots.delete();
       cookie_slot.delete();
       for (int i = 0; i < SLOTS; i++) write_used[i] = 1'b0;
@@ -1686,22 +1759,49 @@ module yelm_rpe_tb;
 
     // reset drivers
 
+    // rst_n and ref_rst_n change at least 4% of a clk period away from every rising
+    // edge of clk and ref_clk, so that no edge samples the old and the new value in one
+    // time step. A change aimed into that window waits until it is past.
+    task off_edges();
+      realtime guard;
+      realtime wait_for;
+      realtime since;
+      // half a picosecond less, so that a time 4% past an edge counts as past
+      guard = 0.04 * clk_period - 0.0005;
+      for (int i = 0; i < 8; i++) begin
+        wait_for = 0.0;
+        since = $realtime - clk_rise_last;
+        if (since < guard) wait_for = guard - since;
+        else if (clk_period - since < guard) wait_for = clk_period - since + guard;
+        since = $realtime - ref_rise_last;
+        if (since < guard && guard - since > wait_for) wait_for = guard - since;
+        else if (10.0 - since < guard && 10.0 - since + guard > wait_for) wait_for = 10.0 - since + guard;
+        if (wait_for == 0.0) return;
+        #(wait_for < 0.001 ? 0.001 : wait_for);
+      end
+      fail("bench: no time away from the clock edges for a reset input");
+    endtask
+
     task rst_assert();
+      off_edges();
       rst_n = 1'b0;
     endtask
 
     task rst_release();
+      off_edges();
       rst_n = 1'b1;
       rst_release_time = $realtime;
     endtask
 
     task ref_assert();
+      off_edges();
       ref_rst_n = 1'b0;
       ref_pulses++;
       if (segment_end.size() > 0) segment_end[segment_end.size() - 1] = $realtime;
     endtask
 
     task ref_release();
+      off_edges();
       ref_rst_n = 1'b1;
       segment_start.push_back($realtime);
       segment_end.push_back(1.0e15);
@@ -1858,15 +1958,34 @@ module yelm_rpe_tb;
 
 
     // every queue drained and every write settled
+    // outputs_busy without the writes' expected outputs
+    function bit inputs_or_outputs_busy();
+      if (desc_queue.size() > 0 || desc_active || cfg_queue.size() > 0 || cfg_active) return 1'b1;
+      if (read_address.size() > 0 || traffic_left > 0 || feeding) return 1'b1;
+      if (pool_data.size() > 0 || direct_data.size() > 0 || late_data.size() > 0 || ack_active) return 1'b1;
+      if (rep_valid === 1'b1 || host_cpl_valid === 1'b1 || cfg_out_valid === 1'b1) return 1'b1;
+      foreach (active_slots[i]) if (!write_done[active_slots[i]]) return 1'b1;
+      return 1'b0;
+    endfunction
+
     task wait_quiet(int limit = 30000);
       longint start;
       int still;
+      int idle;
       start = cycle;
       still = 0;
+      idle = 0;
       while (still < 40) begin
         @(negedge clk);
         if (outputs_busy() || traffic_left > 0 || feeding) still = 0;
         else still++;
+        // a miss request that fits two writes is settled once every other output is idle
+        if (miss_wait_tag.size() > 0 && !inputs_or_outputs_busy()) idle++;
+        else idle = 0;
+        if (idle >= 40) begin
+          resolve_misses(1'b1);
+          idle = 0;
+        end
         if (cycle - start > limit) begin
           fail($sformatf("not quiet after %0d cycles: %0d writes open, %0d reads open, %0d acks queued, desc queue %0d",
                          limit, active_slots.size(), read_address.size(), pool_data.size() + direct_data.size() + late_data.size(),
@@ -4136,7 +4255,12 @@ module yelm_rpe_tb;
     forever #5 ref_clk = ~ref_clk;
   end
 
-  always @(posedge clk) tb.sample_edge();
+  always @(posedge clk) begin
+    clk_rise_last = $realtime;
+    tb.sample_edge();
+  end
+
+  always @(posedge ref_clk) ref_rise_last = $realtime;
 
   always @(negedge clk) begin
     tb.drive_ack();
