@@ -4,21 +4,29 @@ CI_JOBS ?= 8
 
 .PHONY: ci-install signoff-ci
 
-# tools that the landing checks use; the machine image carries the EDA tools
+# tools that the landing checks use; the machine image carries the EDA tools, and
+# the Debian packages patch (the B0 RTL) and bc (bench run times) are installed
+# when they are missing
+CI_PACKAGES = patch bc
 ci-install:
-	@for tool in python3 verilator yosys openroad signoff $(TOOL_COMMANDS); do \
+	@missing=""; for package in $(CI_PACKAGES); do command -v $$package > /dev/null || missing="$$missing $$package"; done; \
+	if [ -n "$$missing" ]; then apt-get update -qq && apt-get install -y -qq $$missing > /dev/null \
+	    || { echo "could not install:$$missing"; exit 1; }; fi
+	@for tool in python3 verilator yosys openroad signoff patch bc $(TOOL_COMMANDS); do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
 signoff-ci: $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff/ci
 
-# Stepping B0's own checks: the spares of each change, the layer comparison with A0,
+# Stepping B0's own checks: the spares of each change, the layer comparison with A0
+# and its bad case, the frozen check's generated exception and its bad case,
 # equivalence with the B0 RTL, the scan shift and the four-state reset check.
 SIGNOFF_B0_OUT = $(BUILD)/signoff/b0
 B0_CHECK_DIR = $(B0_FLOW_DIR)/checks
 FOUR_STATE_B0_RTL = tb/asap7_cells.sv $(sort $(wildcard macros/*.sv)) $(B0_RTL_FILES) tests/cases/reset_outputs_tb.sv
-SIGNOFF_B0_SCRIPTS = check-spares compare-layers b0-equiv scan-shift-b0 sim-four-state-b0
+SIGNOFF_B0_SCRIPTS = check-spares compare-layers compare-layers-bad check-frozen-except check-frozen-except-bad \
+    b0-equiv scan-shift-b0 sim-four-state-b0
 
 .PHONY: signoff signoff-scripts-b0 scan-shift-b0 sim-four-state-b0
 
@@ -47,8 +55,9 @@ signoff-scripts-b0: $(B0_FINAL_GDS)
 	echo "signoff-scripts-b0: all passed"
 
 # From a clean checkout: both steppings to GDS, the sign-off command on each
-# configuration, then the project's own checks of each. Every verdict is printed
-# before the target fails on any of them.
+# configuration, then the project's own checks of each and the many-seed
+# regression of the bench. Every verdict is printed before the target fails on
+# any of them.
 signoff: $(FINAL_GDS) $(B0_FINAL_GDS) $(B0_NETLIST) $(MACRO_VIEWS)
 	$(MAKE) --no-print-directory power-sources b0-power-sources
 	status=0; \
@@ -56,4 +65,6 @@ signoff: $(FINAL_GDS) $(B0_FINAL_GDS) $(B0_NETLIST) $(MACRO_VIEWS)
 	signoff run $(B0_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_B0_OUT) --record || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts-b0 || status=1; \
+	$(MAKE) --no-print-directory regress || status=1; \
+	$(MAKE) --no-print-directory regress-bad || status=1; \
 	exit $$status
