@@ -194,6 +194,21 @@ foreach row $taken {
 close $list
 puts "epoch: [llength $taken] spare cells taken"
 
+
+# Each routed net's wire, summed up before the routing, so that the nets whose
+# wires the router changes beyond the touched ones can be recorded after it.
+proc wire_summary {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set box [$wire getBBox]
+    return [list [$wire length] [$wire count] [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach net [$block getNets] {
+    set before([$net getName]) [wire_summary $net]
+}
+
 # routing of the touched nets
 foreach net [lsort -unique $touched] {
     set route [$net getWire]
@@ -205,6 +220,27 @@ global_route -end_incremental -congestion_report_file $reports/9_epoch_congestio
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -output_drc $reports/9_epoch_drc.rpt -verbose 1
 check_antennas -report_file $reports/9_epoch_antenna.rpt
+
+# The record of this change's nets: 'pins' for a net that loses or gains a pin,
+# 'router' for another net whose wire the router changed.
+set pins [lsort -unique [lmap net $touched {$net getName}]]
+set list [open $build/9_epoch_nets.txt w]
+foreach name $pins {
+    puts $list "$name\tpins"
+}
+set others 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[lsearch -sorted $pins $name] >= 0} {
+        continue
+    }
+    if {![info exists before($name)] || $before($name) ne [wire_summary $net]} {
+        puts $list "$name\trouter"
+        incr others
+    }
+}
+close $list
+puts "epoch: [llength $pins] nets lose or gain a pin, the router changed $others more"
 save_stage 9_epoch
 
 # timing on extracted parasitics

@@ -358,6 +358,21 @@ foreach row $taken {
 close $list
 puts "sticky: [llength $taken] spare cells taken"
 
+
+# Each routed net's wire, summed up before the routing, so that the nets whose
+# wires the router changes beyond the touched ones can be recorded after it.
+proc wire_summary {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set box [$wire getBBox]
+    return [list [$wire length] [$wire count] [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach net [$block getNets] {
+    set before([$net getName]) [wire_summary $net]
+}
+
 # routing of the touched nets
 foreach net [lsort -unique $touched] {
     set route [$net getWire]
@@ -373,6 +388,27 @@ check_placement -verbose
 
 # B0 final views
 # They are written before extraction, which drops the router's patches.
+
+# The record of this change's nets: 'pins' for a net that loses or gains a pin,
+# 'router' for another net whose wire the router changed.
+set pins [lsort -unique [lmap net $touched {$net getName}]]
+set list [open $build/10_sticky_nets.txt w]
+foreach name $pins {
+    puts $list "$name\tpins"
+}
+set others 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[lsearch -sorted $pins $name] >= 0} {
+        continue
+    }
+    if {![info exists before($name)] || $before($name) ne [wire_summary $net]} {
+        puts $list "$name\trouter"
+        incr others
+    }
+}
+close $list
+puts "sticky: [llength $pins] nets lose or gain a pin, the router changed $others more"
 save_stage 10_sticky
 set final $::env(FINAL_DIR)
 file mkdir $final

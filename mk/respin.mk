@@ -13,6 +13,7 @@ B0_BAD_CASES = $(B0_DIR)/cases
 B0_SIGNOFF_CONFIG = signoff/yelm_rpe_b0.toml
 
 .PHONY: b0-layout b0-synth b0-equiv b0-power-sources check-spares check-spares-bad
+.PHONY: frozen-except check-frozen-except check-frozen-except-bad
 
 b0-layout: $(B0_FINAL_GDS)
 b0-synth: $(B0_NETLIST)
@@ -71,3 +72,27 @@ check-spares-bad: $(B0_FINAL_DEF)
 	    echo "check-spares-bad: 31 spares for one change went unseen (exit $$status)"; exit 1; \
 	fi; \
 	echo "check-spares-bad: 31 spares for one change were found"
+
+# The frozen check's exception: the recorded nets of the two changes whose V1 vias
+# differ from A0, written into the B0 configuration by frozen-except. The check
+# fails when the configuration's list is not the one generated now, when an M1
+# wire, M1 special-net shape or fill differs, or when an unrecorded net changes.
+B0_NET_RECORDS = epoch=$(B0_FLOW_DIR)/9_epoch_nets.txt sticky=$(B0_FLOW_DIR)/10_sticky_nets.txt
+FROZEN_EXCEPT = $(PYTHON) scripts/frozen_except.py --a0 $(A0_FINAL_DEF) $(addprefix --nets ,$(B0_NET_RECORDS))
+
+frozen-except: $(B0_FINAL_DEF)
+	$(FROZEN_EXCEPT) --b0 $(B0_FINAL_DEF) --report $(B0_FLOW_DIR)/m1_changes.txt --config $(B0_SIGNOFF_CONFIG)
+
+check-frozen-except: $(B0_FINAL_DEF)
+	$(FROZEN_EXCEPT) --b0 $(B0_FINAL_DEF) --report $(B0_FLOW_DIR)/m1_changes.txt --config $(B0_SIGNOFF_CONFIG) --check
+
+# The bad B0 DEF has one M1 wire added to the epoch hit net, and the target passes
+# only when the check fails on that wire.
+check-frozen-except-bad: $(B0_FINAL_DEF)
+	@mkdir -p $(B0_BAD_CASES)
+	$(PYTHON) tests/cases/m1_wire_def.py $(B0_FINAL_DEF) epoch_hit $(B0_BAD_CASES)/m1_wire.def
+	@status=0; $(FROZEN_EXCEPT) --b0 $(B0_BAD_CASES)/m1_wire.def --report $(B0_BAD_CASES)/m1_wire_changes.txt \
+	    > $(B0_BAD_CASES)/m1_wire.txt 2>&1 || status=$$?; grep FAIL $(B0_BAD_CASES)/m1_wire.txt || true; \
+	if [ $$status -ne 1 ] || ! grep -q 'FAIL net epoch_hit: M1 wire new' $(B0_BAD_CASES)/m1_wire.txt; then \
+	    echo "check-frozen-except-bad: the added M1 wire went unseen (exit $$status)"; exit 1; \
+	fi; echo "check-frozen-except-bad: the added M1 wire was found"
