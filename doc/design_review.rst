@@ -9,7 +9,9 @@ specification or the interface manual now carries (or the reason for none),
 and the run that covers it. DR-1 to DR-13 come from the first review. DR-14 to
 DR-19 come from a second review of the plan, and their fixes are carried by
 the Yelm-RPE interface manual and the Yelm-RPE specification. A later change
-to the architecture is reviewed the same way and added here.
+to the architecture is reviewed the same way and added here. DR-20 to DR-22
+come from runs of the bench beyond its listed seeds and at 1.000 ns, and from
+the B0 sign-off's open item, after release 1.0.
 
 Bench runs are named by their plusarg (``+test=NAME``). Layout runs are the
 first placement, the first full pass to GDS and sign-off, the floorplan
@@ -224,6 +226,48 @@ its sign-off).
        seen before it wraps (interface manual, Replica timeouts).
      - ``+test=timeouts``: a write of 255 reads back 240, a lost message at
        240 expires within its window
+   * - DR-20
+     - B0 random runs fail after ``EPOCH`` writes (18 of seeds 6 to 30 at
+       1.111 ns). Two open writes of one key meet an ``EPOCH`` write: the older
+       hits on the old value and the younger misses on the new one, as the
+       manual allows. The bench gave the miss request to the older write, so
+       the older write's header matched nothing, its completion had ``miss``
+       clear after a miss, and ``HIT_COUNT`` read one more than the bench
+       expected. Its tag check also read tags from miss requests, which may
+       leave after their write's completion when the tag is reused.
+     - high for B0: its function was not verified
+     - The fault was in the bench: in the trace of seed 10 the B0 RTL follows
+       the manual (Stepping B0), and the corrected bench passes every seed
+       that failed, on the released B0 RTL. Miss requests wait until a header, a completion
+       or another request leaves one write that fits, and the tag check runs
+       on tags learned from headers (testbench README).
+     - ``make regress``: random and phase, seeds 1 to 50 under
+       ``+stepping=b0`` at 1.111 and 1.000 ns. ``+test=random +seed=10
+       +stepping=b0``, which failed with the bench of release 1.0, in place of
+       seed 5 in ``design_b0.json``.
+   * - DR-21
+     - At exactly 1.000 ns every phase run fails: the bench aims ``rst_n`` at a
+       ``ref_clk`` tick plus whole ``clk`` periods, which lands on a ``clk``
+       edge, so one edge samples the reset in the time step in which it falls
+       and the ready outputs are checked one edge early.
+     - medium: the bench, not the RTL
+     - ``rst_n`` and ``ref_rst_n`` change at least 4% of a ``clk`` period
+       away from every rising edge of ``clk`` and ``ref_clk``.
+     - ``make regress``: phase, seeds 1 to 50, A0 and B0 RTL at 1.000 ns; every
+       listed run at 1.000 ns.
+   * - DR-22
+     - B0's frozen check fails on M1 because it counts each V1 via as an M1
+       item, and the open item claimed that no exception could let a
+       metal-only change that reaches an M1 pin pass.
+     - medium: B0 was not signed off by the command
+     - ``frozen.except`` lists the 58 nets of the two changes whose V1 vias
+       differ, generated from the respin scripts' net records by
+       ``scripts/frozen_except.py``, which fails on any M1 wire, special-net
+       or fill change and on an unrecorded net. The exception names whole
+       nets, so the layer comparison stays as the evidence for M1 on them.
+     - B0 sign-off (frozen check), ``check-frozen-except`` and
+       ``check-frozen-except-bad``, ``compare-layers`` and
+       ``compare-layers-bad``, all in ``make signoff``.
 
 The review also recomputed and found sound: the forward and return latencies
 of 9 and 5 cycles against 12 and 6, the lead of each tracker increment over

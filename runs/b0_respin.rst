@@ -114,18 +114,51 @@ new V1 vias, and they add no area to the M1 mask:
    differs 70/0 M7 drawing: 24 XOR shapes, V1 or above
    PASS layer comparison: all 20 layers below V1 identical, 12 of 19 layers from V1 up differ
 
-The sign-off's frozen check reads the same change differently. It counts each
-V1 via as a change of M1, and a spare's output had no V1 in A0, so a change
-that reaches a spare pin can't pass ``layers = ["M1"]``:
+The sign-off's frozen check counts each V1 via as an item of M1, since a
+via's bottom enclosure is drawn on M1, so without an exception it fails a
+change that reaches a spare pin (run 7):
 
 ::
 
    OPEN  frozen       4 of 5 items passed, 168 s
            fail layer/M1: 58 changes: _00645_ (VIA12 new at 122.931 50.679), _00647_ (VIA12 new at 124.065 63.801), ...
 
-That item stands in ``signoff/pending`` as a fault of the command, with the
-layer comparison in its place. Placement, base layers, pins and outline pass
-the frozen check.
+The check's ``except`` setting takes net names as the failure prints them,
+with a reason. Tried on this layout with ``--only frozen``: the change text
+(``"* (VIA12 new at *)"``) and ``"*VIA12*"`` match nothing, a net name
+matches that net's change, and ``u_config.read_data[2]`` matches itself while
+``u_config.read_data[[]2[]]`` does not. So the narrowest exception the
+command accepts is a list of nets, and a listed net would pass an M1 wire
+change as well as its vias.
+
+The list is therefore generated from what the respin scripts record.
+``eco/respin_epoch.tcl`` and ``eco/respin_sticky.tcl`` write the nets that
+lose or gain a pin (38 and 22) and the nets whose wire their router changed
+besides (1, ``net5223``, whose V1 via moved by 0.108 um beside the new
+wires) to ``9_epoch_nets.txt`` and ``10_sticky_nets.txt``.
+``scripts/frozen_except.py`` compares every net's M1 items in the A0 and B0
+DEFs by shape, as the frozen check does, so that a via that stays on a spare
+pin whose net changed is no change:
+
+::
+
+   frozen-except: M1 items compared on 51045 A0 nets and 51071 B0 nets
+   frozen-except: nets recorded by the respin scripts: 61
+   frozen-except: nets with an M1 change by shape: 58 (epoch pins 36, epoch router 1, sticky pins 21)
+   frozen-except: changed M1 items (by shape, per net): 212, of them V1 vias 212
+   frozen-except: special-net M1 shapes: 5808 in A0, 5808 in B0, identical
+   frozen-except: fill M1 shapes: 0 in A0, 0 in B0, identical
+
+Every M1 item that differs is a new or removed V1 via; no M1 wire, special-net
+shape or fill differs. ``make frozen-except`` writes the 58 nets into
+``signoff/yelm_rpe_b0.toml`` as ``frozen.except``, whose reason cites the
+requirements (Metal-only respin: V1 and above may change) and the layer
+comparison. ``make signoff`` fails when the list is not the one generated from
+the layout it built (``check-frozen-except``), and ``check-frozen-except-bad``
+shows the script failing on an M1 wire added to ``epoch_hit``. With the list,
+the frozen check passes and reports ``frozen.except allows 58 changes`` and no
+listed name that matches no change. The layer comparison and its bad case stay
+in ``make signoff`` as the evidence that M1 on those 58 nets is unchanged.
 
 Sign-off
 --------
