@@ -12,7 +12,9 @@ DEF of commit 64bfe38, built by ``make gds`` at S = 198.45 um and 208 join
 entries, and the frozen A0 of commit 234f3fd has the same outline, pins and
 grid. Timing, power and IR figures come from sign-off run 7, ``make signoff``
 on a clean checkout of commit 234f3fd (run records A0 at its final size and
-Stepping B0 on the frozen A0 layout).
+Stepping B0 on the frozen A0 layout). Run 8 of release 1.1, on a clean
+checkout of commit 1496856, built the same layouts byte for byte and gave the
+same figures (run record Release 1.1).
 
 Outline
 -------

@@ -164,15 +164,26 @@ Sign-off
 --------
 
 Run 7, ``make signoff`` on a clean checkout of commit 234f3fd, built A0,
-then B0 from A0's database, and ran the command on both configurations:
+then B0 from A0's database, and ran the command on both configurations. With
+no exception listed, B0's frozen check stood open:
 
 ::
 
    SIGNOFF PASS yelm_rpe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF OPEN yelm_rpe_b0 (not signed off): 27 passed; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults, record
 
+Run 8, ``make signoff`` on a clean checkout of commit 1496856, built the same
+layouts (the A0 and B0 DEFs equal run 7's byte for byte) with the generated
+exception in the B0 configuration (``release_1.1.rst``):
+
+::
+
+   SIGNOFF PASS yelm_rpe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS yelm_rpe_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
 The lock check had nothing to compare in the clean checkout, which has no
-locked copy beside it; in the working checkout it passes. B0's figures:
+locked copy beside it; in the working checkout it passes. B0's figures, the
+same in runs 7 and 8 but for the mutants:
 
 .. list-table::
    :header-rows: 1
@@ -198,16 +209,24 @@ locked copy beside it; in the working checkout it passes. B0's figures:
    * - nets routed again
      -
      - 62
-   * - mutants
+   * - M1 items that differ (frozen check, with the exception)
+     -
+     - 58 nets excepted, 0 changes left
+   * - mutants, run 7
      - 30 of 30, 20 of 20
      - 28 of 30, 20 of 20
+   * - mutants, run 8
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
 
 The B0 RTL draws a different set of mutants. Two survived: the join
 tracker's group-any term of entry 86 stuck at 0, and bit 21 of the data that
 bank 1's holding queue keeps inverted. Both lie in logic that A0 shares, and
-the bench gets cases for them.
+the bench got cases for them in commit d9e6825; run 8 caught all 30.
 
-The project's own B0 checks passed on the same layout: the spares of each
-change (16 and 11), the layer comparison, equivalence with the B0 RTL in two
-steps, the scan shift through all 16 chains and the four-state reset check on
-the B0 RTL and netlist.
+The project's own B0 checks passed on the same layout in runs 7 and 8: the
+spares of each change (16 and 11), the layer comparison, equivalence with the
+B0 RTL in two steps, the scan shift through all 16 chains and the four-state
+reset check on the B0 RTL and netlist. Run 8 added the generated exception's
+check and the bad cases of it and of the layer comparison, which failed as
+they must.

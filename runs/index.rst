@@ -165,7 +165,7 @@ counts global-route edges over the adjusted capacity.
      - 19,069
    * - the same run, B0 from the frozen A0 database
      - ``b0_respin.rst``
-     - GDS, full sign-off, OPEN (frozen, a fault of the command)
+     - GDS, full sign-off, OPEN (frozen: V1 vias counted as M1, no exception listed)
      - 0 (worst +42.4)
      - 0
      - +2.9
@@ -179,5 +179,32 @@ counts global-route edges over the adjusted capacity.
      - 0
      - +2.9
      - as run 7
+     - 0
+     - 19,069
+   * - clean checkout of 1496856, ``make signoff``, sign-off run 8, A0
+     - ``release_1.1.rst``
+     - GDS, full sign-off, PASS; regression 448 of 448
+     - 0 (worst +42.3)
+     - 0
+     - +2.9
+     - as run 7 (the same layout)
+     - 0
+     - 19,069
+   * - the same run, B0 from the frozen A0 database
+     - ``release_1.1.rst``
+     - GDS, full sign-off, PASS (frozen with 58 nets excepted)
+     - 0 (worst +42.4)
+     - 0
+     - +2.9
+     - not run (incremental route of 62 nets)
+     - 0
+     - 19,069
+   * - release runs of 1496856, both configurations
+     - ``release_1.1.rst``
+     - release bars: A0 PASS (29 passed), B0 PASS (30 passed)
+     - 0 (worst +42.3)
+     - 0
+     - +2.9
+     - as run 8
      - 0
      - 19,069

@@ -14,18 +14,17 @@ residue bit.
 
 ## Targets and results
 
-Every A0 figure below comes from sign-off run 7, `make signoff` on a clean
-checkout of commit 234f3fd, and from the project's own checks that the same
-command ran on that layout (`runs/final_size.rst`). The B0 figures come from
-the same run, on the B0 layout that it built from that A0 database
-(`runs/b0_respin.rst`). Setup is at SS (0.63 V, 100 C) and hold at FF, both
-with extracted parasitics and 5% OCV. Figures that involve the macros rest on
-their typical-only views and on the specification's macro power, so they are
-estimates.
+Every figure below comes from sign-off run 8, `make signoff` on a clean
+checkout of commit 1496856 (release 1.1), and from the project's own checks
+that the same command ran on those layouts (`runs/release_1.1.rst`). The B0
+layout is built in the same run from the A0 database (`runs/b0_respin.rst`).
+Setup is at SS (0.63 V, 100 C) and hold at FF, both with extracted parasitics
+and 5% OCV. Figures that involve the macros rest on their typical-only views
+and on the specification's macro power, so they are estimates.
 
-| target | limit | A0 (run 7) | B0 (run 7) |
+| target | limit | A0 (run 8) | B0 (run 8) |
 | --- | --- | --- | --- |
-| verdict of the sign-off command | SIGNOFF PASS | PASS, 27 checks | OPEN, 27 checks passed, frozen open (see below) |
+| verdict of the sign-off command | SIGNOFF PASS | PASS, 27 checks | PASS, 28 checks (frozen with its listed exception, see below) |
 | setup, func, SS | 900 MHz (1.111 ns) | +42.3 ps | +42.4 ps |
 | hold, FF, func and shift | 0 | +2.9 ps | +2.9 ps |
 | setup, shift (100 MHz), SS | 0 | +769.3 ps | +769.3 ps |
@@ -36,7 +35,7 @@ estimates.
 | utilization of the L-shaped core | 53% at synthesis | 53.3% at synthesis, 59.2% routed | the same |
 | die | at most 39,383 um2 | 39,382 um2 (198.45 um square) | the same outline |
 | spare cells | 2 to 3% of instances, within about 15 um | 1,316 in 94 clusters, 2.65%, every free row within 13.5 um | 16 taken by the epoch change, 11 by the sticky bit (at most 30 each) |
-| M1 and the layers below it | identical in A0 and B0 | | identical by the layer comparison; the sign-off's frozen check reads V1 vias as M1 (open, see below) |
+| M1 and the layers below it | identical in A0 and B0 | | identical by the layer comparison; the frozen check passes with 58 nets excepted, whose only M1 difference is V1 vias |
 | clock insertion delay, all sinks, SS | 400 ps | 286 to 329 ps | the same tree |
 | clock skew, all sinks with the macros | 55 ps at each corner | 43 ps at SS, 31 ps at TT, 28 ps at FF | the same tree |
 | clock-tree slew, every pin, corner and mode | 60 ps | 53.4 ps at SS | the same tree |
@@ -48,52 +47,59 @@ estimates.
 | hit and completion latency | 12 and 6 cycles | 9 and 5 cycles | 9 and 5 cycles |
 | throughput | 1,000 headers and acknowledgments per 1,000 cycles | 1,000 and 1,000 | 1,000 and 1,000 |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches |
-| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 28 of 30, 20 of 20; 30 of 30 in the release run, with the bench of d9e6825 |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| bench regression | every run passes | random and phase, seeds 1 to 50, and the 12 listed runs, at 1.111 and 1.000 ns: 224 of 224 | the same on the B0 RTL: 224 of 224 |
 
 ## Status
 
-Stepping A0 is signed off at the requirements' targets: run 7 ended in
-`SIGNOFF PASS yelm_rpe: 27 passed`, and the project's own checks (scan shift
-through all chains, four-state reset, clock-tree insertion, skew and slew,
-SLVT share, utilization over the L, spare count, spread and clocks) passed on
-the same layout. The block is one flat level, so flat timing across a
-hierarchy does not arise.
+Release 1.1 is commit 1496856. Both steppings are signed off at the
+requirements' targets: run 8 ended in `SIGNOFF PASS yelm_rpe: 27 passed` and
+`SIGNOFF PASS yelm_rpe_b0: 28 passed`, the project's own checks of both
+passed on the same layouts, and the many-seed regression passed all 448 runs.
+The release runs of the sign-off command on both configurations came out as
+`SIGNOFF PASS` (`runs/release_1.1.rst`). The block is one flat level, so flat
+timing across a hierarchy does not arise.
 
-A0 is frozen at commit 234f3fd. `make gds` builds its database from that
-commit (`build/flow/final/yelm_rpe.odb`, the same layout as
-`build/flow/8_eco.odb`), and that database is the start of the B0 respin.
-From there on the A0 RTL, constraints and flow change only with a reason from
-a report, a review or a failing test, and B0 work goes to `eco/`.
+A0 is frozen at commit 234f3fd. `make gds` builds its database from the
+committed RTL, constraints and flow (`build/flow/final/yelm_rpe.odb`), and
+that database is the start of the B0 respin. Stepping B0 is made from it by
+the two respin scripts in `eco/`, which take 16 and 11 spare cells and add,
+remove, resize or move no cell.
 
-Stepping B0 is made from that database by the two respin scripts in `eco/`,
-which take 16 and 11 spare cells and add, remove, resize or move no cell. Its
-sign-off ended in `SIGNOFF OPEN yelm_rpe_b0: 27 passed; open: frozen`, so B0
-is not signed off by the command's verdict. The frozen check's M1 item counts
-each of the 58 new V1 vias as a change of M1. A change that reaches a spare
-pin needs a V1 via there, and the requirements let V1 change, so the item
-stands in `signoff/pending` as a fault of the command, and the project's
-layer comparison stands in for it: every layer below V1, M1 included, is
-identical in A0 and B0 (`make compare-layers`). Placement, base layers, pins
-and outline pass the frozen check. The project's own B0 checks (spares of each
-change, layer comparison, equivalence with the B0 RTL, scan shift, four-state
-reset) passed on the same layout. The mutant check drew other mutants for the
-B0 RTL than for A0 and left two of them alive (28 of 30 caught, above the 85%
-bar); both lie in logic that A0 shares, the bench got a case for each in
-commit d9e6825, and the release run then caught 30 of 30.
+B0's frozen check passes with an exception, stated here plainly. The check
+counts each V1 via as an item of M1, and its `except` setting can name only
+whole nets. `signoff/yelm_rpe_b0.toml` therefore lists the 58 nets of the two
+changes whose V1 vias differ from A0, with the requirements' Metal-only
+respin (V1 and above may change) as the reason. The list is generated by
+`scripts/frozen_except.py` from the nets that the respin scripts record, and
+`make signoff` fails when it is not current, when any M1 wire, M1 special-net
+shape or fill differs, or when an unrecorded net changes on M1. Since a
+listed net would pass an M1 wire change in the command's check, the GDS layer
+comparison (`make compare-layers`) stays as the evidence that M1 and every
+layer below it are identical in A0 and B0; both of these checks are seen to
+fail on a bad case.
+
+Release 1.1 fixes three findings of release 1.0 (`doc/design_review.rst`,
+DR-20 to DR-22). The B0 random runs that failed after `EPOCH` writes, and the
+phase runs that failed at exactly 1.000 ns, were faults of the testbench, not
+of the RTL: it gave a miss request to the wrong one of two writes of one key,
+checked tags learned from miss requests that may leave after their write's
+completion, and drove the resets on a clock edge. The B0 RTL and the A0
+RTL, constraints and flow are unchanged. `make regress` now runs the random
+and phase runs over 50 seeds and every listed run at 1.111 and 1.000 ns on
+both RTLs, in `make signoff` and in CI.
 
 Two things are not judged by any check: the kit has no antenna rules and no
 device-level LVS deck. Macro timing, power and IR drop rest on the macros'
 typical-only views and the specification's macro power, and are estimates.
 Hold is met with +2.9 ps at FF on both steppings, because the ECO stage
-repairs only where its extraction shows a miss.
+repairs only where its extraction shows a miss. `signoff/yelm_rpe_1g.limits.toml`
+holds the limits of the 1.0 GHz grade, which no configuration uses yet; the
+bench passes at 1.000 ns, but no layout is built or timed at that period.
 
-Release 1.0 is commit d9e6825. `signoff run --release` ran on both
-configurations in the working checkout of that commit, on the layouts of run
-7, and the verdicts came out as `SIGNOFF PASS yelm_rpe: 29 passed` for A0 and
-`SIGNOFF FAIL yelm_rpe_b0 (not signed off): 29 passed; failed: frozen` for
-B0, whose only failure is the open item above, since a release run allows no
-open item (`runs/release_1.0.rst`). The hand-off views of both steppings are
-built by `make handoff` (`doc/integration.rst` describes them).
+Release 1.0 was commit d9e6825 (`runs/release_1.0.rst`). The hand-off views
+of both steppings are built by `make handoff` (`doc/integration.rst`
+describes them).
 
 The tools that synthesize, place and route, simulate and check equivalence,
 with their versions and the step that each runs, are listed in
@@ -112,7 +118,7 @@ needs and is not part of the repository.
 | `constraints/` | the SDC for the func and shift modes |
 | `flow/`, `scripts/` | the layout scripts (floorplan, grid, placement, scan, spares, clock tree, routing, ECO, hand-off views) and the project's own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | the sign-off configurations of A0 and B0, the locked limits and the list of open items |
+| `signoff/` | the sign-off configurations of A0 and B0 and the locked limits (of the 900 MHz block and of the 1.0 GHz grade) |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Use
@@ -123,8 +129,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the landing checks: reference model, sign-off of lock, design, bench, coverage and mutants, the flow through placement, equivalence of the placed netlist, early sign-off and the floorplan check |
+| `bash .ci/run` | the landing checks: reference model, sign-off of lock, design, bench, coverage and mutants, the flow through placement, equivalence of the placed netlist, early sign-off, the floorplan check and the many-seed regression |
 | `make sim`, `make sim-b0` | every testbench run in Verilator, on the A0 and on the B0 RTL |
+| `make regress` | random and phase runs over 50 seeds and every listed run, on both RTLs at 1.111 and 1.000 ns |
 | `make model` | the Murphi models (needs the Debian package rumur; outside CI) |
 | `make gds` | the A0 flow to a routed, filled GDS |
 | `make b0-layout` | the two respin stages on the routed A0 database and the B0 GDS |
