@@ -57,7 +57,11 @@ foreach inst [$block getInsts] {
 # register tree
 # Clock wires are estimated on M5 and M6 (read_constraints). The RTL's clock gates
 # stay in place and their registers form the lower levels of the tree.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_slew $clock_max_slew
+set tree_options {}
+if {[info exists clock_buffer_distance]} {
+    lappend tree_options -distance_between_buffers $clock_buffer_distance
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_slew $clock_max_slew {*}$tree_options
 
 # ungated leaves
 # A leaf is a net from a tree buffer that reaches register clock pins directly and
@@ -168,6 +172,9 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >
 report_scenes "cts before repair"
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+if {[info exists repair_slew_after_hold] && $repair_slew_after_hold} {
+    repair_design_with_controls
+}
 detailed_placement
 check_placement -verbose
 

@@ -25,6 +25,9 @@ remove_fillers
 global_route -start_incremental
 
 # repair on extracted parasitics, in both modes
+if {[info exists repair_slew_in_eco] && $repair_slew_in_eco} {
+    repair_design_with_controls
+}
 lassign [report_scenes "eco before repair"] setup_before hold_before
 if {$setup_before < 0 || $hold_before < 0} {
     repair_timing -setup -setup_margin 0

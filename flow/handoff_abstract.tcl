@@ -1,5 +1,5 @@
 set_thread_count $::env(THREADS)
-source flow/settings.tcl
+source $::env(SETTINGS)
 read_db $::env(LAYOUT_DIR)/$::env(TOP).odb
 
 # pins

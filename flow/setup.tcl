@@ -6,7 +6,7 @@ set reports $build/reports
 file mkdir $reports
 
 set_thread_count $::env(THREADS)
-source flow/settings.tcl
+source $::env(SETTINGS)
 
 proc dbu {microns} {
     return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]

@@ -4,6 +4,7 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 FLOW_DIR ?= build/flow
 TOP = yelm_rpe
 SDC = constraints/yelm_rpe.sdc
+SETTINGS = flow/settings.tcl
 MACROS = fakeram7_256x34 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32 fakeram_256x64
 RTL_FILES := $(filter-out macros/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
@@ -20,7 +21,7 @@ PARAMETERS ?=
 # The layout flow adds the flops without a scan twin and the scan flops themselves.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7*
 
-export PLATFORM_DIR FLOW_DIR TOP SDC MACROS PARAMETERS THREADS DONT_USE RTL_FILES
+export PLATFORM_DIR FLOW_DIR TOP SDC SETTINGS MACROS PARAMETERS THREADS DONT_USE RTL_FILES
 
 NETLIST = $(FLOW_DIR)/synth/$(TOP).v
 FINAL_DIR = $(FLOW_DIR)/final
@@ -30,7 +31,7 @@ FINAL_GDS = $(FINAL_DIR)/$(TOP).gds
 # Synthesis and the equivalence check read one copy of the RTL, so that an edit
 # while the flow runs can't give them different revisions.
 RTL_COPY = $(addprefix $(FLOW_DIR)/synth/,$(RTL_FILES))
-LAYOUT_SETUP = flow/setup.tcl flow/settings.tcl
+LAYOUT_SETUP = flow/setup.tcl $(SETTINGS)
 
 .PHONY: synth floorplan place clock-tree global-route route eco gds early equiv-place check-floorplan \
     check-floorplan-bad flow-ci layout-picture FORCE
@@ -116,10 +117,10 @@ equiv-place: $(FLOW_DIR)/4_place.odb
 	$(call equivalence_check,$(EARLY_NETLIST))
 
 early: $(FLOW_DIR)/4_place.odb $(MACRO_VIEWS)
-	signoff run signoff/yelm_rpe.toml --early $(EARLY_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
 
 check-floorplan: $(FLOW_DIR)/4_place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(EARLY_DEF) --settings flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py --def $(EARLY_DEF) --settings $(SETTINGS)
 
 # Each bad case holds one fault, and the target passes only when the check fails on
 # that fault: signal routing allowed on M1, a spare flop clocked behind a clock gate,
@@ -130,11 +131,11 @@ check-floorplan-bad: $(FLOW_DIR)/4_place.odb
 	mkdir -p $(BAD_CASES)
 	$(PYTHON) tests/cases/gated_spare_clock.py $(EARLY_DEF) $(BAD_CASES)/gated_spare_clock.def
 	$(PYTHON) tests/cases/spare_gap.py $(EARLY_DEF) $(BAD_CASES)/spare_gap.def
-	sed 's/^set min_routing_layer M2$$/set min_routing_layer M1/' flow/settings.tcl > $(BAD_CASES)/settings_route_m1.tcl
+	sed 's/^set min_routing_layer M2$$/set min_routing_layer M1/' $(SETTINGS) > $(BAD_CASES)/settings_route_m1.tcl
 	grep -q '^set min_routing_layer M1$$' $(BAD_CASES)/settings_route_m1.tcl
 	@set -e; for case in "$(EARLY_DEF) $(BAD_CASES)/settings_route_m1.tcl routing layers" \
-	        "$(BAD_CASES)/gated_spare_clock.def flow/settings.tcl spare clocks" \
-	        "$(BAD_CASES)/spare_gap.def flow/settings.tcl spare spread"; do \
+	        "$(BAD_CASES)/gated_spare_clock.def $(SETTINGS) spare clocks" \
+	        "$(BAD_CASES)/spare_gap.def $(SETTINGS) spare spread"; do \
 	    set -- $$case; def=$$1; settings=$$2; shift 2; \
 	    status=0; $(PYTHON) scripts/check_floorplan.py --def $$def --settings $$settings > $(BAD_CASES)/check.log || status=$$?; \
 	    grep '^FAIL' $(BAD_CASES)/check.log || true; \
@@ -148,7 +149,9 @@ check-floorplan-bad: $(FLOW_DIR)/4_place.odb
 flow-ci: equiv-place early check-floorplan check-floorplan-bad
 
 # the placement picture of the run records, drawn at 0.2 um a pixel and scaled down
+PLACEMENT_PICTURE = runs/placement.png
+
 layout-picture: $(FLOW_DIR)/4_place.odb
 	DEF=$(FLOW_DIR)/4_place.def PICTURE=$(FLOW_DIR)/reports/4_place.png RESOLUTION=0.2 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > /dev/null
-	convert $(FLOW_DIR)/reports/4_place.png -resize 640x640 -colors 64 PNG8:runs/placement.png
+	convert $(FLOW_DIR)/reports/4_place.png -resize 640x640 -colors 64 PNG8:$(PLACEMENT_PICTURE)

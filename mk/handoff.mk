@@ -35,7 +35,7 @@ $(addprefix $(HANDOFF_DIR)/$(1)/$(TOP).,gds v spef): $(HANDOFF_DIR)/$(1)/$(TOP).
 	@mkdir -p $$(@D)
 	cp $(2)/$(TOP).$$* $$@
 
-$(HANDOFF_DIR)/$(1)/$(TOP).lef: $(HANDOFF_LOGS)/$(1)/layout.sha256 flow/handoff_abstract.tcl flow/settings.tcl
+$(HANDOFF_DIR)/$(1)/$(TOP).lef: $(HANDOFF_LOGS)/$(1)/layout.sha256 flow/handoff_abstract.tcl $(SETTINGS)
 	@mkdir -p $$(@D)
 	LAYOUT_DIR=$(2) HANDOFF_LEF=$$@ PINS_LEF=$(HANDOFF_LOGS)/$(1)/pins.lef \
 	    $$(call layout_stage,flow/handoff_abstract.tcl,$(HANDOFF_LOGS)/$(1)/abstract.log)

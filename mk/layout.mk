@@ -14,7 +14,7 @@ CLOCK_MAX_SKEW = 55
     sim-four-state power-sources final-picture
 
 check-routed: $(FINAL_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --settings $(SETTINGS)
 
 check-clock-tree: $(FINAL_DEF)
 	$(PYTHON) scripts/clock_tree.py --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) --sdc $(SDC) \
@@ -61,7 +61,7 @@ signoff-scripts-bad: $(FINAL_DEF)
 	    --simulator '$(GATE_SIMULATION)' > $(BAD_CASES)/scan_shift.log
 	grep '^FAIL' $(BAD_CASES)/scan_shift.log
 	$(PYTHON) tests/cases/slvt_everywhere.py $(FINAL_DEF) $(BAD_CASES)/slvt_everywhere.def
-	! $(PYTHON) scripts/check_floorplan.py --def $(BAD_CASES)/slvt_everywhere.def --settings flow/settings.tcl \
+	! $(PYTHON) scripts/check_floorplan.py --def $(BAD_CASES)/slvt_everywhere.def --settings $(SETTINGS) \
 	    > $(BAD_CASES)/slvt.log
 	grep '^FAIL SLVT share' $(BAD_CASES)/slvt.log
 	sed 's/^set_max_transition -clock_path [0-9.]*/set_max_transition -clock_path 5/' $(SDC) > $(BAD_CASES)/tight_clock_slew.sdc
@@ -78,10 +78,12 @@ power-sources: $(FINAL_DEF)
 	$(PYTHON) scripts/power_sources.py --def $(FINAL_DEF) --config $(SIGNOFF_CONFIG)
 
 # layout picture of the run records, from the final DEF
+FINAL_PICTURE = runs/layout.png
+
 final-picture: $(FINAL_DEF)
 	DEF=$(FINAL_DEF) PICTURE=$(FLOW_DIR)/reports/final.png RESOLUTION=0.2 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > /dev/null
-	convert $(FLOW_DIR)/reports/final.png -resize 640x640 -colors 64 PNG8:runs/layout.png
+	convert $(FLOW_DIR)/reports/final.png -resize 640x640 -colors 64 PNG8:$(FINAL_PICTURE)
 
 # The A0 paths that the B0 respin lengthens, with their slack and the distance to
 # the nearest free spares, on the final A0 layout.

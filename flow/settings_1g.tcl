@@ -1,0 +1,62 @@
+# floorplan
+# S comes from 53% utilization of the L-shaped core by the synthesized cells and the
+# macros, and is a multiple of 1.35 um so that S and 0.6S fall on the row and site grids.
+# The grade's synthesis gives 53.4% at A0's S, so the grade keeps A0's outline, notch
+# and pin edges, and drops into the same place in the chip.
+set side 198.45
+set corner [expr {0.6 * $side}]
+set margin 1.08
+set channel 14.04
+
+# placement
+set place_density 0.60
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# clock tree, in ps
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# The macro clock buffers join the nets one level above the leaves after the tree is
+# built, and two BUFx12f there (2.2 fF each) had taken those nets to 70 ps at SS in
+# the grade's first pass. A BUFx8 has a third of that input load and still drives a
+# macro clock pin 1 um away.
+set clock_max_slew 35
+set clock_macro_buffer BUFx8_ASAP7_75t_R
+
+# The net above five leaves and two macro buffers had spanned 42 um from its driver.
+set clock_buffer_distance 30
+
+# ports
+set port_buffer BUFx2_ASAP7_75t_R
+
+# repair, in ps
+set setup_margin 10
+set hold_margin 10
+
+# Hold repair may use the kit's delay cells, which the dont-use list bars with the
+# other xp drives. One delay cell gives a hold path what takes two to four BUFx2.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# A delay cell at a macro's address pins can drive both macros of a way, 40 um apart,
+# which gave 0.41 ns of slew at SS in the grade's first pass, so slew is repaired again
+# after hold, and once more on the extracted wires of the routed layout.
+set repair_slew_after_hold 1
+set repair_slew_in_eco 1
+
+# global routing
+set layer_adjustment 0.25
+set least_routed_slack -20
+
+# fill
+# Each Vt has its own filler and decap cells, which must match the implant of the
+# cells beside them.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+
