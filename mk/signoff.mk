@@ -54,17 +54,26 @@ signoff-scripts-b0: $(B0_FINAL_GDS)
 	if [ -n "$$failed" ]; then echo "signoff-scripts-b0: failed:$$failed"; exit 1; fi; \
 	echo "signoff-scripts-b0: all passed"
 
-# From a clean checkout: both steppings to GDS, the sign-off command on each
-# configuration, then the project's own checks of each and the many-seed
+# From a clean checkout: both steppings and the 1.0 GHz grade to GDS, the
+# sign-off command on each configuration, then the project's own checks of each,
+# the rebuild check of A0 and B0 against their release, and the many-seed
 # regression of the bench. Every verdict is printed before the target fails on
 # any of them.
+SIGNOFF_1G_OUT = $(BUILD)/signoff/full_1g
+
 signoff: $(FINAL_GDS) $(B0_FINAL_GDS) $(B0_NETLIST) $(MACRO_VIEWS)
-	$(MAKE) --no-print-directory power-sources b0-power-sources
+	$(MAKE) --no-print-directory gds-1g
+	$(MAKE) --no-print-directory power-sources b0-power-sources power-sources-1g
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record || status=1; \
 	signoff run $(B0_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_B0_OUT) --record || status=1; \
+	signoff run $(G1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_1G_OUT) --record || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts-b0 || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts-1g || status=1; \
+	$(MAKE) --no-print-directory timing-groups-1g || status=1; \
+	$(MAKE) --no-print-directory check-rebuild || status=1; \
+	$(MAKE) --no-print-directory check-rebuild-bad || status=1; \
 	$(MAKE) --no-print-directory regress || status=1; \
 	$(MAKE) --no-print-directory regress-bad || status=1; \
 	exit $$status
