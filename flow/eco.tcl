@@ -29,7 +29,8 @@ if {[info exists repair_slew_in_eco] && $repair_slew_in_eco} {
     repair_design_with_controls
 }
 lassign [report_scenes "eco before repair"] setup_before hold_before
-if {$setup_before < 0 || $hold_before < 0} {
+set hold_floor [expr {[info exists eco_hold_floor] ? $eco_hold_floor : 0}]
+if {$setup_before < 0 || $hold_before < $hold_floor} {
     repair_timing -setup -setup_margin 0
     repair_hold $hold_margin
 }

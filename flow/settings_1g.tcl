@@ -20,14 +20,13 @@ set min_clock_layer M4
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 # The macro clock buffers join the nets one level above the leaves after the tree is
-# built, and two BUFx12f there (2.2 fF each) had taken those nets to 70 ps at SS in
-# the grade's first pass. A BUFx8 has a third of that input load and still drives a
-# macro clock pin 1 um away.
-set clock_max_slew 35
-set clock_macro_buffer BUFx8_ASAP7_75t_R
-
-# The net above five leaves and two macro buffers had spanned 42 um from its driver.
+# built. In the grade's first pass one such net ran 42 um from its driver to five
+# leaves and two macro buffers and reached 70 ps at SS, so the tree is built to a
+# tighter slew and with at most 30 um between its cells. BUFx8 macro buffers and a
+# 35 ps aim had taken the slowest macros past the 400 ps insertion target.
+set clock_max_slew 40
 set clock_buffer_distance 30
+set clock_macro_buffer BUFx12f_ASAP7_75t_R
 
 # ports
 set port_buffer BUFx2_ASAP7_75t_R
@@ -35,6 +34,10 @@ set port_buffer BUFx2_ASAP7_75t_R
 # repair, in ps
 set setup_margin 10
 set hold_margin 10
+
+# The sign-off read one hold endpoint 3.4 ps worse than the routed layout's own
+# extraction, so the ECO stage repairs hold below 5 ps, not only below 0.
+set eco_hold_floor 5
 
 # Hold repair may use the kit's delay cells, which the dont-use list bars with the
 # other xp drives. One delay cell gives a hold path what takes two to four BUFx2.
