@@ -14,6 +14,7 @@ def register(pin):
 
 def read(path):
     groups = collections.defaultdict(list)
+    endpoints = {}
     with open(path) as handle:
         header = handle.readline().rstrip("\n").split("\t")
         if header[:3] != ["slack_ps", "startpoint", "endpoint"]:
@@ -23,21 +24,23 @@ def read(path):
             if len(fields) != 4:
                 raise ValueError(f"{path}:{number}: unparsed line {line!r}")
             slack, start, end, levels = fields
-            groups[(register(start), register(end))].append((float(slack), int(levels)))
-    return groups
+            groups[(register(start), register(end))].append((float(slack), int(levels), end))
+            endpoints[end] = float(slack)
+    return groups, endpoints
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("endpoints", help="endpoint list of the layout to group")
-    parser.add_argument("--after", help="endpoint list of a later layout, read to the same groups")
+    parser.add_argument("--after", help="endpoint list of a later layout, whose slack at each group's "
+                        "failing endpoints is given, whatever their start point there")
     parser.add_argument("--after-limit", type=float, default=150.0,
                         help="slack in ps up to which the later list holds every endpoint")
     arguments = parser.parse_args()
 
     try:
-        before = read(arguments.endpoints)
-        after = read(arguments.after) if arguments.after else None
+        before, _ = read(arguments.endpoints)
+        after = read(arguments.after)[1] if arguments.after else None
     except (OSError, ValueError) as error:
         print(f"FAIL {error}")
         return 1
@@ -53,8 +56,8 @@ def main():
         line = (f"{start}\t{end}\t{len(negative)}\t{min(r[0] for r in rows):.1f}"
                 f"\t{sum(r[0] for r in negative):.1f}\t{max(r[1] for r in rows)}")
         if after is not None:
-            later = after.get((start, end))
-            line += f"\t{min(r[0] for r in later):.1f}" if later else f"\tabove {arguments.after_limit:g}"
+            later = [after[r[2]] for r in negative if r[2] in after]
+            line += f"\t{min(later):.1f}" if later else f"\tabove {arguments.after_limit:g}"
         print(line)
     return 0
 
