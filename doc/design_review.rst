@@ -11,7 +11,9 @@ DR-19 come from a second review of the plan, and their fixes are carried by
 the Yelm-RPE interface manual and the Yelm-RPE specification. A later change
 to the architecture is reviewed the same way and added here. DR-20 to DR-22
 come from runs of the bench beyond its listed seeds and at 1.000 ns, and from
-the B0 sign-off's open item, after release 1.0.
+the B0 sign-off's open item, after release 1.0. DR-23 to DR-27 come from a
+review of the plan for the 1.0 GHz grade ``yelm_rpe_1g`` (Yelm-RPE
+specification, 1.0 GHz grade).
 
 Bench runs are named by their plusarg (``+test=NAME``). Layout runs are the
 first placement, the first full pass to GDS and sign-off, the floorplan
@@ -268,6 +270,83 @@ its sign-off).
      - B0 sign-off (frozen check), ``check-frozen-except`` and
        ``check-frozen-except-bad``, ``compare-layers`` and
        ``compare-layers-bad``, all in ``make signoff``.
+   * - DR-23
+     - The plan for the grade moved the replica table read and the message ID
+       decode a stage ahead of the match. A duplicate accepted two cycles after
+       the first copy would read the live bit before the first copy's clear
+       lands and be counted again, so a write completes with one replica
+       unacknowledged; a timeout event in the same cycle as a match would
+       decrement twice.
+     - high
+     - The live lookup and the table read stay one cycle ahead of the match,
+       as in A0, and timeout events keep their live check at the match. The
+       grade needed no new return stage: its first full pass met setup on the
+       return path at SS (``runs/grade_first_pass.rst``), so its pipeline is
+       that of A0 and B0 and the pipeline model's depth is unchanged.
+     - Duplicates in ``+test=acks``, ``+test=resets``, ``+test=ref_resets``,
+       ``+test=timeouts`` and every ``+test=random`` run under
+       ``+stepping=b0`` at 1.000 ns on the grade's RTL: over random seeds 1 to
+       50, 1,216 duplicates one cycle after the first copy, 355 two cycles
+       after and 8,835 three to 40 cycles after (counted in the bench's port
+       trace, ``+trace_from`` and ``+trace_to``, of those runs on the grade's
+       RTL as it stands at its freeze). An acknowledgment placed 4
+       cycles before to 4 cycles after its own timeout event in
+       ``+test=timeouts``. The Murphi pipeline model (``make model``). Not
+       covered: no run aims a duplicate at a gap of one or two cycles (the
+       back-to-back part of ``+test=acks`` gives none at 1.000 ns, since the
+       first copies go ahead), and no check fails when the timeout sweep
+       misses the meeting.
+   * - DR-24
+     - The interface lets a sub-acknowledgment arrive up to 580 us late, 512
+       laps of 1,024 cycles at 1.111 ns. At 1.000 ns the lap wraps in 524 us,
+       so a legal acknowledgment 530 us late can match a reused entry of the
+       same node.
+     - high
+     - The grade's interface manual and integration notes (1.0 GHz grade)
+       give 520 us as the latest delivery of a sub-acknowledgment and the
+       shortest reuse time of a GENERATION value.
+     - The Yelm-RPE interface manual and integration notes, 1.0 GHz grade.
+       ``+test=acks +stepping=b0`` delivers 26 duplicates one lap late, after
+       their entry is reused, 2 of them from the same node (port trace at
+       1.000 ns). Not covered: no
+       run delivers a sub-acknowledgment more than 12.6 us late, so neither
+       the 520 us bound nor the alias after 512 laps is reached by the bench.
+   * - DR-25
+     - The plan's forward cut already exists in A0 (compare hit and entry are
+       registered after way select), and the plan missed the configuration
+       block's 32-bit event counters, the worst path of A0's first full pass.
+     - medium
+     - The released A0 layout was timed at 1.000 ns before any change: 520
+       endpoints in 27 groups fail, each with its cause. The compare stage
+       and the counters (+48.4 ps) do not fail, so no forward cut was made.
+       The grade's own synthesis, placement and repair at 1.000 ns met every
+       group, and no RTL change was called for.
+     - ``make first-timing-1g`` and ``make timing-groups-1g`` in
+       ``make signoff`` (``runs/first_timing_1g.rst``,
+       ``runs/grade_first_pass.rst``).
+   * - DR-26
+     - The bench's runs at 1.000 ns had not been tried before the bench was
+       locked, and a watchdog in cycles against waits in microseconds could end
+       the timeouts run early.
+     - medium
+     - The bench was locked after release 1.1, whose fixes made its runs pass
+       at 1.000 ns on the A0 and B0 RTL (DR-20, DR-21).
+     - ``make regress`` on the A0, B0 and grade RTL: 672 of 672 runs. Still
+       thin: ``+test=timeouts`` takes 315,256 of its 320,000 watchdog cycles
+       at 1.000 ns, so a change that adds latency to the timeout path could
+       trip it.
+   * - DR-27
+     - A parameter in ``rtl/`` or an edit near the B0 patches' hunks changes
+       A0's netlist names or stops the B0 patches applying, so B0 is no longer
+       a metal-only change of the released A0 masks.
+     - high
+     - The grade's RTL is a copy of the B0 RTL with its own patches in
+       ``rtl_1g/``. ``rtl/`` and ``eco/`` are unchanged, and the flow settings
+       that only the grade sets leave A0 and B0 as they were.
+     - ``make check-rebuild`` compares the A0 and B0 synthesized netlists,
+       final netlists and final DEF with the digests of release 1.1, and
+       ``make check-rebuild-bad`` fails on a DEF with one changed character;
+       both are in ``make signoff``.
 
 The review also recomputed and found sound: the forward and return latencies
 of 9 and 5 cycles against 12 and 6, the lead of each tracker increment over

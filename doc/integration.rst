@@ -389,6 +389,59 @@ Software written for A0 runs on B0 when it writes ``EPOCH`` with the epoch
 of the entries that it fills. The ``ID`` register does not tell the
 steppings apart.
 
+1.0 GHz grade
+-------------
+
+The grade ``yelm_rpe_1g`` is a separate hard block, with the top module
+``yelm_rpe``, for chips that clock the DPU core at 1.0 GHz. Its views are
+built in ``build/1g/`` by ``make gds-1g``. It keeps the outline, notch and pin
+edges of A0 at S = 198.45 um, so it takes the same place in the chip, and its
+die is the bounding square, 39,382 um2. Signal routing uses M2 to M7, and the
+block draws nothing above M7. Static IR drop is held to 3% per rail with each
+SRAM at 2.23 mW (3.34 mW for a 256 x 128). The grade's clock tree is built
+anew, so the clock arrivals measured for A0 under Clocks and resets do not
+apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - frequency
+   * - ``clk``
+     - 1.0 GHz (1.000 ns), 100 MHz in shift
+   * - ``ref_clk``
+     - 100 MHz, asynchronous to ``clk``
+
+The port budgets of A0 are kept in picoseconds, because the neighbours are
+unchanged, and the block keeps less of the shorter period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 20 20
+
+   * - ports
+     - neighbour
+     - func
+     - inside the block, less 33 ps
+   * - ``host_desc_``, ``host_cpl_``
+     - queue manager
+     - 610 ps
+     - 357 ps
+   * - ``rep_``, ``ack_``
+     - transport engine
+     - 445 ps
+     - 522 ps
+   * - ``cfg_in_``, ``cfg_out_``
+     - control fabric
+     - 500 ps
+     - 467 ps
+
+The scan ports keep 30% of the period. Resets, test mode and the 16 scan
+chains are handled as in A0. Software sees the function of Stepping B0, and
+the ``ID`` register does not tell the grade from A0 or B0. The limits on late
+sub-acknowledgments and on the reuse of a GENERATION value fall to 520 us
+(Yelm-RPE interface manual, 1.0 GHz grade).
+
 Estimates
 ---------
 

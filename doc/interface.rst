@@ -755,3 +755,62 @@ Sticky residue bit
 
 Traffic need not flow for the bit to be cleared or read: the bit is clocked
 in every cycle, so a clearing write takes effect while the block is idle.
+
+1.0 GHz grade
+-------------
+
+The grade ``yelm_rpe_1g`` runs ``clk`` at 1.0 GHz (1.000 ns). Its ports,
+packets, registers, resets and JOIN_ENTRIES are those of A0, and it follows
+the epoch hit rule and the sticky residue bit of Stepping B0. Cycle counts at
+the ports do not change, but a time that this manual gives in microseconds of
+``clk`` cycles shrinks with the period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - cycles
+     - A0 and B0
+     - grade
+   * - lap wrap (Sub-acknowledgment)
+     - 512 x 1,024
+     - 580 us
+     - 524 us
+   * - timeout pointer pass (Replica timeouts)
+     - 1,792
+     - 2.0 us
+     - 1.8 us
+   * - pass while timeout events wait
+     - 4,352
+     - 4.8 us
+     - 4.4 us
+
+The transport engine must not deliver a sub-acknowledgment later than 520 us
+after its header left, and software must not use a GENERATION value again
+within 520 us of leaving it.
+
+``TIMEOUT`` counts 1 us ticks of the coarse time from the ``ref_clk`` domain
+and the reset sweep counts cycles, so neither changes. The expiry window of
+Replica timeouts, ``TIMEOUT`` to ``TIMEOUT + 3`` us in normal operation and
+never later than ``TIMEOUT + 6`` us, holds as stated.
+
+The bench workload at 1.000 ns gives the latencies of A0 and B0 (run record
+of the grade's first full pass):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - from
+     - to
+     - cycles without contention
+   * - descriptor accepted, first extent hits
+     - first header on ``rep_valid``
+     - 9 (limit 12)
+   * - last counted sub-acknowledgment accepted
+     - ``host_cpl_valid``
+     - 5 (limit 6)
+
+Throughput is one header and one sub-acknowledgment per cycle. The bench
+measures 1,000 of each per 1,000 cycles.

@@ -790,6 +790,105 @@ register, read data bit 2 into the response registers, and each tie on a
 spare input) carry no M1 wire, and each spare pin is reached through its own
 V1 with its own M2 stub.
 
+1.0 GHz grade
+-------------
+
+The grade ``yelm_rpe_1g`` is a new layout of the block for hosts that clock
+the DPU core at 1.0 GHz, and its top module stays ``yelm_rpe``. It is not a
+respin. It is built from RTL through GDS in its own outline, with spare cells
+for its later metal-only changes. It uses ``design_1g.json``,
+``constraints/yelm_rpe_1g.sdc``, ``flow/settings_1g.tcl`` and
+``signoff/yelm_rpe_1g.toml``, which includes the locked
+``signoff/yelm_rpe_1g.limits.toml``, and is built in ``build/1g/``.
+
+Ports, protocols, registers, the 19 macros, JOIN_ENTRIES of 208, modes,
+clocks, resets and port prefixes are those of A0. The function is that of
+Stepping B0, built as ordinary logic, because a new mask set carries the
+latest stepping. ``make rtl-1g`` copies the B0 RTL (``rtl/`` and the patches
+of ``eco/``) to ``build/1g/rtl/``, where the grade's patches (``rtl_1g/``)
+would follow. Its first timing and first full pass called for none (run
+records of the grade's first timing and first full pass), so the pipeline is
+that of A0 and B0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+   * - ``clk``
+     - 1.000 ns in func, 10 ns in shift
+   * - ``ref_clk``
+     - 10 ns, asynchronous to ``clk``
+
+The uncertainty is 33 ps for setup and 8 ps for hold. Setup is checked at SS
+(0.63 V, 100 C) with 5% OCV and hold at FF in both modes, as in A0. Port
+budgets stay in picoseconds, because the neighbours are unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - left to the block, less the setup uncertainty
+   * - ``host_``
+     - 610 ps
+     - 390 ps, 357 ps
+   * - ``rep_``, ``ack_``
+     - 445 ps
+     - 555 ps, 522 ps
+   * - ``cfg_``
+     - 500 ps
+     - 500 ps, 467 ps
+
+The lap wraps after 512 x 1,024 x 1.000 ns = 524 us (Ring and lap), so the
+interface manual (1.0 GHz grade) sets 520 us for late sub-acknowledgments and
+for the reuse of a GENERATION value. A pass of the timeout pointer takes 1,792
+cycles (1.8 us), at most 4,352 cycles (4.4 us). ``TIMEOUT``, the tick and the
+reset sweep do not change. Figures of synthesis and of the bench at 1.000 ns
+(run record of the grade's first full pass):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - grade
+   * - cells and macros at synthesis
+     - 17,213 um2 (6,068 um2 of standard cells), 53.4% over the L
+   * - descriptor to first header on a hit
+     - 9 cycles (limit 12)
+   * - last sub-acknowledgment to completion
+     - 5 cycles (limit 6)
+   * - headers and sub-acknowledgments per 1,000 cycles
+     - 1,000 each
+
+The grade keeps A0's outline, S = 198.45 um, with its notch and pin edges
+(Outline, Port edges), so it takes the same place in the chip, and its die is
+the bounding square. Macros are placed as in A0 (Regions, Map cache row and
+channels). Signal routing uses M2 to M7, and M1 is kept free. Static IR drop
+is limited to 3% per rail, with each SRAM at 2.23 mW (3.34 mW for a
+256 x 128), A0's 2 and 3 mW scaled with the clock. SLVT is at most 28% of
+cells. Spares (2 to 3% of instances) and the 16 scan chains are arranged as in
+A0 (Test, scan and spares).
+
+Of the flow, only the settings differ from A0 (``flow/settings_1g.tcl``).
+The macro clock buffers join the nets one level above the leaves after the
+tree is built, so the grade's tree is built to a 40 ps slew aim (A0 45 ps)
+with at most 30 um between its cells. A delay cell at a macro's address pins
+can drive both macros of a way, so slew is repaired again after hold repair
+and in the ECO stage, and the ECO stage repairs hold below 5 ps rather than
+below 0. The shared flow scripts take these as settings that A0 and B0 do not
+set. The run record of the grade's first full pass gives the reports behind
+each. The grade's targets are ``make synth-1g``,
+``make place-1g``, ``make gds-1g``, ``make early-1g``,
+``make first-timing-1g``, ``make timing-groups-1g`` and ``make sim-1g``.
+``make signoff`` builds and signs off A0, B0 and the grade, and its rebuild
+check (``scripts/release_digest.py``) compares A0 and B0 with the netlists and
+DEF of release 1.1.
+
+The grade's RTL is frozen at commit FREEZE_COMMIT with S = 198.45 um and a
+die of 39,382 um2, and a later RTL change needs a reason from a report, a
+review or a failing test.
+
 Test, scan and spares
 ---------------------
 

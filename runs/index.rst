@@ -208,3 +208,39 @@ counts global-route edges over the adjusted capacity.
      - as run 8
      - 0
      - 19,069
+   * - released A0 layout timed at 1.000 ns against the grade's constraints
+     - ``first_timing_1g.rst``
+     - timing of the final A0 database, func, SS
+     - -70.8
+     - -15,239 (520 endpoints)
+     - not timed
+     - as run 8
+     - 0
+     - 19,069
+   * - 1.0 GHz grade, pass 1, A0's settings, B0 RTL at 1.000 ns
+     - ``grade_first_pass.rst``
+     - GDS, full sign-off, FAIL (electrical, record)
+     - 0 (worst +18.3)
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 19,112
+   * - 1.0 GHz grade, pass 2, slew repair, 35 ps tree, BUFx8 macro buffers
+     - ``grade_first_pass.rst``
+     - GDS, sign-off stopped after its slack check (hold -2.3 ps)
+     - 0 (worst +29.9 in the flow)
+     - 0
+     - -2.3
+     - 0
+     - 0
+     - 19,258
+   * - 1.0 GHz grade, pass 3, 40 ps tree within 30 um, ECO hold below 5 ps
+     - ``grade_first_pass.rst``
+     - GDS, full sign-off, PASS (28 checks)
+     - 0 (worst +26.8)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 19,235

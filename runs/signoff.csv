@@ -16,6 +16,23 @@ yelm_rpe,setup_slack_ns,0.042294
 yelm_rpe,synth_cells,40106
 yelm_rpe,timed_endpoints,47983
 yelm_rpe,wire_length_um,495966
+yelm_rpe_1g,bench_ack_per_kcycle,1000
+yelm_rpe_1g,bench_completion_latency_cycles,5
+yelm_rpe_1g,bench_hit_latency_cycles,9
+yelm_rpe_1g,bench_replica_per_kcycle,1000
+yelm_rpe_1g,cell_area_um2,8090.41
+yelm_rpe_1g,core_area_um2,38529.8
+yelm_rpe_1g,die_area_um2,39382.4
+yelm_rpe_1g,excepted_endpoints,18
+yelm_rpe_1g,exceptions,8
+yelm_rpe_1g,hold_slack_ns,0.008459
+yelm_rpe_1g,max_delays_ns,1
+yelm_rpe_1g,period_ns,1
+yelm_rpe_1g,power_mw,64.7565
+yelm_rpe_1g,setup_slack_ns,0.026755
+yelm_rpe_1g,synth_cells,40030
+yelm_rpe_1g,timed_endpoints,47967
+yelm_rpe_1g,wire_length_um,490707
 yelm_rpe_b0,bench_ack_per_kcycle,1000
 yelm_rpe_b0,bench_completion_latency_cycles,5
 yelm_rpe_b0,bench_hit_latency_cycles,9

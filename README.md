@@ -8,47 +8,52 @@ returns one completion per write. The block is one flat level, `yelm_rpe`, in
 ASAP7 at 900 MHz, with 19 SRAM macros on an L-shaped outline of 198.45 um.
 Stepping A0 is closed with spare cells, and stepping B0 is a metal-only
 respin of the routed A0 database that adds the epoch hit rule and the sticky
-residue bit.
+residue bit. The speed grade `yelm_rpe_1g` is a new layout of the block with
+B0's function for hosts that clock the DPU core at 1.0 GHz, in A0's outline
+with its own spare cells.
 
 ![Routed layout](runs/layout.png)
 
 ## Targets and results
 
-Every figure below comes from sign-off run 8, `make signoff` on a clean
-checkout of commit 1496856 (release 1.1), and from the project's own checks
-that the same command ran on those layouts (`runs/release_1.1.rst`). The B0
-layout is built in the same run from the A0 database (`runs/b0_respin.rst`).
+The A0 and B0 figures below come from sign-off run 8, `make signoff` on a
+clean checkout of commit 1496856 (release 1.1), and from the project's own
+checks that the same command ran on those layouts (`runs/release_1.1.rst`).
+The B0 layout is built in the same run from the A0 database
+(`runs/b0_respin.rst`). The grade's figures come from pass 3 of its first
+full pass, its sign-off and its project checks (`runs/grade_first_pass.rst`);
+where the grade's limit differs from A0's it is given in its column.
 Setup is at SS (0.63 V, 100 C) and hold at FF, both with extracted parasitics
 and 5% OCV. Figures that involve the macros rest on their typical-only views
 and on the specification's macro power, so they are estimates.
 
-| target | limit | A0 (run 8) | B0 (run 8) |
-| --- | --- | --- | --- |
-| verdict of the sign-off command | SIGNOFF PASS | PASS, 27 checks | PASS, 28 checks (frozen with its listed exception, see below) |
-| setup, func, SS | 900 MHz (1.111 ns) | +42.3 ps | +42.4 ps |
-| hold, FF, func and shift | 0 | +2.9 ps | +2.9 ps |
-| setup, shift (100 MHz), SS | 0 | +769.3 ps | +769.3 ps |
-| static IR drop, each rail | 3% | 1.07% VDD, 1.14% VSS (8.0 mV) | 1.07% VDD, 1.14% VSS (8.0 mV) |
-| power, typical corner, workload | none set | 57.2 mW, 42.1 mW of it the macros | 57.2 mW, 42.1 mW of it the macros |
-| placed cells | about 50,000 (estimate), 100,000 at most | 49,697, of them 3,295 hold cells | 49,697, no cell added, removed, resized or moved |
-| SLVT share | 28% of cells | 2.8% | 2.8% |
-| utilization of the L-shaped core | 53% at synthesis | 53.3% at synthesis, 59.2% routed | the same |
-| die | at most 39,383 um2 | 39,382 um2 (198.45 um square) | the same outline |
-| spare cells | 2 to 3% of instances, within about 15 um | 1,316 in 94 clusters, 2.65%, every free row within 13.5 um | 16 taken by the epoch change, 11 by the sticky bit (at most 30 each) |
-| M1 and the layers below it | identical in A0 and B0 | | identical by the layer comparison; the frozen check passes with 58 nets excepted, whose only M1 difference is V1 vias |
-| clock insertion delay, all sinks, SS | 400 ps | 286 to 329 ps | the same tree |
-| clock skew, all sinks with the macros | 55 ps at each corner | 43 ps at SS, 31 ps at TT, 28 ps at FF | the same tree |
-| clock-tree slew, every pin, corner and mode | 60 ps | 53.4 ps at SS | the same tree |
-| port registers from the mean arrival | 5% of the period | 17.6 ps | 17.5 ps |
-| DRC and router | no marker beyond a stock block's | 0 and 0 | 0 and 0 |
-| scan | 16 chains shift on the final netlist | all 16 | all 16 |
-| control outputs after reset | none unknown | none, on the RTL and the final netlist | none, on the B0 RTL and netlist |
-| equivalence with the RTL | proved | proved | proved, in the sign-off and by the project's two-step proof |
-| hit and completion latency | 12 and 6 cycles | 9 and 5 cycles | 9 and 5 cycles |
-| throughput | 1,000 headers and acknowledgments per 1,000 cycles | 1,000 and 1,000 | 1,000 and 1,000 |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches |
-| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| bench regression | every run passes | random and phase, seeds 1 to 50, and the 12 listed runs, at 1.111 and 1.000 ns: 224 of 224 | the same on the B0 RTL: 224 of 224 |
+| target | limit | A0 (run 8) | B0 (run 8) | 1.0 GHz grade (pass 3) |
+| --- | --- | --- | --- | --- |
+| verdict of the sign-off command | SIGNOFF PASS | PASS, 27 checks | PASS, 28 checks (frozen with its listed exception, see below) | PASS, 28 checks |
+| setup, func, SS | 900 MHz (1.111 ns) | +42.3 ps | +42.4 ps | +26.8 ps at 1.0 GHz (1.000 ns) |
+| hold, FF, func and shift | 0 | +2.9 ps | +2.9 ps | +8.5 ps |
+| setup, shift (100 MHz), SS | 0 | +769.3 ps | +769.3 ps | +862.6 ps |
+| static IR drop, each rail | 3% | 1.07% VDD, 1.14% VSS (8.0 mV) | 1.07% VDD, 1.14% VSS (8.0 mV) | 1.19% VDD, 1.28% VSS (9.0 mV), macros at 2.23 and 3.34 mW |
+| power, typical corner, workload | none set | 57.2 mW, 42.1 mW of it the macros | 57.2 mW, 42.1 mW of it the macros | 64.8 mW at 1.0 GHz, 46.9 mW of it the macros |
+| placed cells | about 50,000 (estimate), 100,000 at most | 49,697, of them 3,295 hold cells | 49,697, no cell added, removed, resized or moved | 49,968 |
+| SLVT share | 28% of cells | 2.8% | 2.8% | 8.9% |
+| utilization of the L-shaped core | 53% at synthesis | 53.3% at synthesis, 59.2% routed | the same | 53.4% at synthesis, 59.7% routed |
+| die | at most 39,383 um2 | 39,382 um2 (198.45 um square) | the same outline | 39,382 um2, A0's outline; the grade's die goal is not yet in its limits |
+| spare cells | 2 to 3% of instances, within about 15 um | 1,316 in 94 clusters, 2.65%, every free row within 13.5 um | 16 taken by the epoch change, 11 by the sticky bit (at most 30 each) | 1,176 in 84 clusters, 2.35%, every free row within 14.3 um |
+| M1 and the layers below it | identical in A0 and B0 | | identical by the layer comparison; the frozen check passes with 58 nets excepted, whose only M1 difference is V1 vias | does not apply: a layout of its own |
+| clock insertion delay, all sinks, SS | 400 ps | 286 to 329 ps | the same tree | 357 to 394 ps |
+| clock skew, all sinks with the macros | 55 ps at each corner | 43 ps at SS, 31 ps at TT, 28 ps at FF | the same tree | 36 ps at SS, 28 ps at TT, 24 ps at FF |
+| clock-tree slew, every pin, corner and mode | 60 ps | 53.4 ps at SS | the same tree | 55.0 ps at SS |
+| port registers from the mean arrival | 5% of the period | 17.6 ps | 17.5 ps | 15.3 ps |
+| DRC and router | no marker beyond a stock block's | 0 and 0 | 0 and 0 | 0 and 0 |
+| scan | 16 chains shift on the final netlist | all 16 | all 16 | all 16 |
+| control outputs after reset | none unknown | none, on the RTL and the final netlist | none, on the B0 RTL and netlist | none, on the grade's RTL and netlist |
+| equivalence with the RTL | proved | proved | proved, in the sign-off and by the project's two-step proof | proved |
+| hit and completion latency | 12 and 6 cycles | 9 and 5 cycles | 9 and 5 cycles | 9 and 5 cycles at 1.000 ns |
+| throughput | 1,000 headers and acknowledgments per 1,000 cycles | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| bench regression | every run passes | random and phase, seeds 1 to 50, and the 12 listed runs, at 1.111 and 1.000 ns: 224 of 224 | the same on the B0 RTL: 224 of 224 | the same on the grade's RTL: 224 of 224 |
 
 ## Status
 
@@ -93,9 +98,36 @@ Two things are not judged by any check: the kit has no antenna rules and no
 device-level LVS deck. Macro timing, power and IR drop rest on the macros'
 typical-only views and the specification's macro power, and are estimates.
 Hold is met with +2.9 ps at FF on both steppings, because the ECO stage
-repairs only where its extraction shows a miss. `signoff/yelm_rpe_1g.limits.toml`
-holds the limits of the 1.0 GHz grade, which no configuration uses yet; the
-bench passes at 1.000 ns, but no layout is built or timed at that period.
+repairs only where its extraction shows a miss.
+
+## 1.0 GHz grade
+
+The grade `yelm_rpe_1g` (`signoff/yelm_rpe_1g.toml`, on its locked limits)
+is built from the B0 RTL by `make gds-1g` in `build/1g/`, with its own
+constraints (`constraints/yelm_rpe_1g.sdc`) and settings
+(`flow/settings_1g.tcl`). The released A0 layout, timed at 1.000 ns before
+any change, failed at 520 endpoints in 27 groups (`runs/first_timing_1g.rst`).
+The grade's own synthesis, placement and repair at 1.000 ns met every one of
+them with no RTL change, and its third pass to GDS gave `SIGNOFF PASS
+yelm_rpe_1g: 28 passed` after two changes of the clock tree and repair
+settings (`runs/grade_first_pass.rst`). Its bench runs, coverage, mutants and
+regression pass on its RTL.
+
+The grade's RTL is frozen at commit FREEZE_COMMIT: the B0 RTL with no patch of
+the grade's own (`rtl_1g/`), S = 198.45 um (A0's outline, 53.4% over the L at
+synthesis) and a die of 39,382 um2. A later RTL change needs a reason from a
+report, a review or a failing test. A0 and B0 are unchanged: `make signoff`
+checks that they rebuild to the netlists and DEF of release 1.1
+(`make check-rebuild`).
+
+Open for the grade: its die goal is not yet in its locked limits, so no
+check holds the outline yet; its hand-off views are not built (`make handoff`
+covers A0 and B0); it is not released, and the release run of the sign-off
+command has not been made on it. No bench run delivers a sub-acknowledgment
+hundreds of microseconds late, so the interface's 520 us bound and the lap
+alias after 524 us are covered by the documents alone, and no run aims a
+duplicate at a gap of one or two cycles, though the random runs make them
+(`doc/design_review.rst`, DR-23 and DR-24). Hold at FF is +8.5 ps.
 
 Release 1.0 was commit d9e6825 (`runs/release_1.0.rst`). The hand-off views
 of both steppings are built by `make handoff` (`doc/integration.rst`
@@ -113,9 +145,10 @@ needs and is not part of the repository.
 | `doc/` | the specification (`plan.rst`), the interface manual (`interface.rst`), the integration notes (`integration.rst`) and the design review table |
 | `rtl/`, `macros/` | the A0 RTL, one module per file, and the project's own models of the six macro types |
 | `eco/` | the B0 RTL as patches to `rtl/` and the two B0 respin scripts |
-| `tb/` | the self-checking testbench; `design.json` and `design_b0.json` list its runs |
+| `rtl_1g/` | the 1.0 GHz grade's own patches to the B0 RTL (none at its freeze) |
+| `tb/` | the self-checking testbench; `design.json`, `design_b0.json` and `design_1g.json` list its runs |
 | `model/` | the Python reference model, with both steppings, and the two Murphi protocol models |
-| `constraints/` | the SDC for the func and shift modes |
+| `constraints/` | the SDC for the func and shift modes, of A0 and B0 and of the 1.0 GHz grade |
 | `flow/`, `scripts/` | the layout scripts (floorplan, grid, placement, scan, spares, clock tree, routing, ECO, hand-off views) and the project's own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | the sign-off configurations of A0 and B0 and the locked limits (of the 900 MHz block and of the 1.0 GHz grade) |
