@@ -885,7 +885,7 @@ each. The grade's targets are ``make synth-1g``,
 check (``scripts/release_digest.py``) compares A0 and B0 with the netlists and
 DEF of release 1.1.
 
-The grade's RTL is frozen at commit FREEZE_COMMIT with S = 198.45 um and a
+The grade's RTL is frozen at commit 4dc40ac with S = 198.45 um and a
 die of 39,382 um2, and a later RTL change needs a reason from a report, a
 review or a failing test.
 

@@ -113,7 +113,7 @@ yelm_rpe_1g: 28 passed` after two changes of the clock tree and repair
 settings (`runs/grade_first_pass.rst`). Its bench runs, coverage, mutants and
 regression pass on its RTL.
 
-The grade's RTL is frozen at commit FREEZE_COMMIT: the B0 RTL with no patch of
+The grade's RTL is frozen at commit 4dc40ac: the B0 RTL with no patch of
 the grade's own (`rtl_1g/`), S = 198.45 um (A0's outline, 53.4% over the L at
 synthesis) and a die of 39,382 um2. A later RTL change needs a reason from a
 report, a review or a failing test. A0 and B0 are unchanged: `make signoff`
