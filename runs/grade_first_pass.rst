@@ -279,4 +279,13 @@ address). The path from a bank macro into the event slots has 13 SLVT cells
 of 18 and +107.3 ps. The event counters need no SLVT at all (+171.1 ps).
 SLVT is 8.9% of the cells against the limit of 28%, so the return path
 keeps its pipeline, as the review of the grade's plan asks, and the pipeline
-model's depth is unchanged.
+model's depth is unchanged. ``make model`` was run again on the frozen RTL's
+commit and its five runs pass as before:
+
+::
+
+   messages: PASS, 2940601 states, 21979201 rules fired, 91 s
+   pipeline: PASS, 1489009 states, 14103457 rules fired, 186 s
+   pipeline_read_first: PASS, 566233 states, 3825017 rules fired, 64 s
+   pipeline_full_ring: PASS, 1860881 states, 8704973 rules fired, 203 s
+   pipeline_liveness: PASS, 229369 states, 2411053 rules fired, 57 s
