@@ -279,8 +279,8 @@ address). The path from a bank macro into the event slots has 13 SLVT cells
 of 18 and +107.3 ps. The event counters need no SLVT at all (+171.1 ps).
 SLVT is 8.9% of the cells against the limit of 28%, so the return path
 keeps its pipeline, as the review of the grade's plan asks, and the pipeline
-model's depth is unchanged. ``make model`` was run again on the frozen RTL's
-commit and its five runs pass as before:
+model's depth is unchanged. ``make model`` was run again during this pass,
+with the models as they stand since A0, and its five runs pass:
 
 ::
 
