@@ -217,6 +217,21 @@ rules, so no antenna check ran.
 The grade's RTL freeze is declared on this pass: no report of it called for
 an RTL change.
 
+Sign-off run 9, ``make signoff`` on a clean checkout of commit 204a0f2,
+rebuilt the grade to a final DEF equal byte for byte to pass 3's, and gave
+the same figures:
+
+::
+
+   SIGNOFF PASS yelm_rpe_1g: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS clk at slow: 10990 register and 24 macro clock pins, insertion 357 to 394 ps (mean 378), skew 36 ps
+   PASS clock-tree slew func slow: 13246 pins, worst 55.0 ps
+   PASS SLVT share: 8.9% of 49968 cells (RVT 42180, LVT 3339, SLVT 4449), limit 28%
+   signoff-scripts: all passed
+
+The lock check had nothing to compare in that checkout, which holds no lock
+folder; it passed in the pass 3 run.
+
 The first timing's groups in the grade
 --------------------------------------
 

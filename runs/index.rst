@@ -244,3 +244,22 @@ counts global-route edges over the adjusted capacity.
      - 0
      - 0
      - 19,235
+   * - clean checkout of 204a0f2, ``make signoff``, sign-off run 9, A0 and B0
+     - ``grade_first_pass.rst``
+     - GDS, full sign-off, PASS on both; rebuild check equal to release 1.1;
+       regression 672 of 672
+     - 0 (worst +42.3)
+     - 0
+     - +2.9
+     - as run 8 (the same layouts)
+     - 0
+     - 19,069
+   * - the same run, the 1.0 GHz grade
+     - ``grade_first_pass.rst``
+     - GDS, full sign-off, PASS (27 checks); layout equal to pass 3
+     - 0 (worst +26.8)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 19,235

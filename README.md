@@ -22,7 +22,11 @@ checks that the same command ran on those layouts (`runs/release_1.1.rst`).
 The B0 layout is built in the same run from the A0 database
 (`runs/b0_respin.rst`). The grade's figures come from pass 3 of its first
 full pass, its sign-off and its project checks (`runs/grade_first_pass.rst`);
-where the grade's limit differs from A0's it is given in its column.
+where the grade's limit differs from A0's it is given in its column. Sign-off
+run 9, `make signoff` on a clean checkout of commit 204a0f2 (70 minutes,
+exit 0), built all three again: A0 and B0 came out byte for byte as in
+release 1.1, the grade's layout as in pass 3, and every figure below
+repeated.
 Setup is at SS (0.63 V, 100 C) and hold at FF, both with extracted parasitics
 and 5% OCV. Figures that involve the macros rest on their typical-only views
 and on the specification's macro power, so they are estimates.
@@ -111,7 +115,12 @@ The grade's own synthesis, placement and repair at 1.000 ns met every one of
 them with no RTL change, and its third pass to GDS gave `SIGNOFF PASS
 yelm_rpe_1g: 28 passed` after two changes of the clock tree and repair
 settings (`runs/grade_first_pass.rst`). Its bench runs, coverage, mutants and
-regression pass on its RTL.
+regression pass on its RTL. In sign-off run 9 the three configurations gave
+`SIGNOFF PASS yelm_rpe: 27 passed`, `SIGNOFF PASS yelm_rpe_b0: 28 passed` and
+`SIGNOFF PASS yelm_rpe_1g: 27 passed` (the lock check has nothing to compare
+in a checkout without the lock folder), the project's checks of all three
+passed, the rebuild check found the six A0 and B0 files of release 1.1 equal,
+and the regression passed 672 of 672 runs.
 
 The grade's RTL is frozen at commit 4dc40ac: the B0 RTL with no patch of
 the grade's own (`rtl_1g/`), S = 198.45 um (A0's outline, 53.4% over the L at
