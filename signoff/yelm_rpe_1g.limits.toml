@@ -82,3 +82,7 @@ max = 12
 [[goal]]
 figure = "bench_completion_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 39383
