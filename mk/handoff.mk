@@ -1,8 +1,9 @@
-# hand-off views of both steppings
+# hand-off views of both steppings and the 1.0 GHz grade
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_A0_DIR ?= $(FINAL_DIR)
 HANDOFF_B0_DIR ?= $(BUILD)/b0/flow/final
+HANDOFF_1G_DIR ?= $(BUILD)/1g/flow/final
 HANDOFF_RESPIN ?= $(sort $(wildcard eco/*.tcl eco/*.patch))
 
 # constraints and timing models by mode and corner
@@ -10,14 +11,15 @@ HANDOFF_SCENES = $(foreach mode,func shift,$(foreach corner,ss tt ff,$(mode)_$(c
 scene_mode = $(firstword $(subst _, ,$(1)))
 scene_corner = $(lastword $(subst _, ,$(1)))
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-bad
+.PHONY: handoff handoff-a0 handoff-b0 handoff-1g handoff-bad
 
-handoff: handoff-a0 handoff-b0
+handoff: handoff-a0 handoff-b0 handoff-1g
 handoff-a0: $(HANDOFF_DIR)/a0/manifest.json
 handoff-b0: $(HANDOFF_DIR)/b0/manifest.json
+handoff-1g: $(HANDOFF_DIR)/1g/manifest.json
 
-# The views of one stepping:
-# $(call handoff_views,STEPPING,LAYOUT_DIR,RESPIN_FILES,MANIFEST_OPTIONS,REPORTS).
+# The views of one layout:
+# $(call handoff_views,NAME,LAYOUT_DIR,RESPIN_FILES,MANIFEST_OPTIONS,REPORTS,SDC,SETTINGS).
 # Every view is made again when a file of the final layout changes, which the
 # checksums tell, whatever the folder, and the manifest when the list of respin
 # scripts changes.
@@ -35,32 +37,32 @@ $(addprefix $(HANDOFF_DIR)/$(1)/$(TOP).,gds v spef): $(HANDOFF_DIR)/$(1)/$(TOP).
 	@mkdir -p $$(@D)
 	cp $(2)/$(TOP).$$* $$@
 
-$(HANDOFF_DIR)/$(1)/$(TOP).lef: $(HANDOFF_LOGS)/$(1)/layout.sha256 flow/handoff_abstract.tcl $(SETTINGS)
+$(HANDOFF_DIR)/$(1)/$(TOP).lef: $(HANDOFF_LOGS)/$(1)/layout.sha256 flow/handoff_abstract.tcl $(7)
 	@mkdir -p $$(@D)
-	LAYOUT_DIR=$(2) HANDOFF_LEF=$$@ PINS_LEF=$(HANDOFF_LOGS)/$(1)/pins.lef \
+	SDC=$(6) SETTINGS=$(7) LAYOUT_DIR=$(2) HANDOFF_LEF=$$@ PINS_LEF=$(HANDOFF_LOGS)/$(1)/pins.lef \
 	    $$(call layout_stage,flow/handoff_abstract.tcl,$(HANDOFF_LOGS)/$(1)/abstract.log)
 
-$(HANDOFF_DIR)/$(1)/$(TOP)_%.sdc: $(HANDOFF_LOGS)/$(1)/layout.sha256 $(SDC) flow/handoff_sdc.tcl flow/handoff_setup.tcl
+$(HANDOFF_DIR)/$(1)/$(TOP)_%.sdc: $(HANDOFF_LOGS)/$(1)/layout.sha256 $(6) flow/handoff_sdc.tcl flow/handoff_setup.tcl
 	@mkdir -p $$(@D)
-	LAYOUT_DIR=$(2) MODE=$$(call scene_mode,$$*) CORNER=$$(call scene_corner,$$*) HANDOFF_SDC=$$@ \
+	SDC=$(6) SETTINGS=$(7) LAYOUT_DIR=$(2) MODE=$$(call scene_mode,$$*) CORNER=$$(call scene_corner,$$*) HANDOFF_SDC=$$@ \
 	    FIGURES=$(HANDOFF_LOGS)/$(1)/reference_$$*.txt \
 	    $$(call layout_stage,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/$(1)/sdc_$$*.log)
 
 $(HANDOFF_LOGS)/$(1)/check_%.txt: $(HANDOFF_DIR)/$(1)/$(TOP)_%.sdc flow/handoff_sdc_check.tcl flow/handoff_setup.tcl
-	LAYOUT_DIR=$(2) CORNER=$$(call scene_corner,$$*) HANDOFF_SDC=$$< \
+	SDC=$(6) SETTINGS=$(7) LAYOUT_DIR=$(2) CORNER=$$(call scene_corner,$$*) HANDOFF_SDC=$$< \
 	    REFERENCE=$(HANDOFF_LOGS)/$(1)/reference_$$*.txt FIGURES=$(HANDOFF_LOGS)/$(1)/figures_$$*.txt SUMMARY=$$@ \
 	    $$(call layout_stage,flow/handoff_sdc_check.tcl,$(HANDOFF_LOGS)/$(1)/check_$$*.log)
 
 $(HANDOFF_DIR)/$(1)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(1)/$(TOP)_%.sdc $(HANDOFF_LOGS)/$(1)/check_%.txt \
         flow/handoff_model.tcl flow/handoff_setup.tcl
-	LAYOUT_DIR=$(2) CORNER=$$(call scene_corner,$$*) HANDOFF_SDC=$$< \
+	SDC=$(6) SETTINGS=$(7) LAYOUT_DIR=$(2) CORNER=$$(call scene_corner,$$*) HANDOFF_SDC=$$< \
 	    MODEL_SDC=$(HANDOFF_LOGS)/$(1)/model_$$*.sdc MODEL=$$@ \
 	    $$(call layout_stage,flow/handoff_model.tcl,$(HANDOFF_LOGS)/$(1)/model_$$*.log)
 
 $(HANDOFF_DIR)/$(1)/manifest.json: $(addprefix $(HANDOFF_DIR)/$(1)/$(TOP),.gds .v .spef .lef \
         $(foreach scene,$(HANDOFF_SCENES),_$(scene).sdc _$(scene).lib)) \
         $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_LOGS)/$(1)/check_$(scene).txt) scripts/handoff_manifest.py $(3) \
-        $(HANDOFF_LOGS)/$(1)/respin $(addprefix $(HANDOFF_DIR)/$(1)/,$(5))
+        $(HANDOFF_LOGS)/$(1)/respin $(addprefix $(HANDOFF_DIR)/$(1)/,spare_map.json $(5))
 	rm -rf $$(@D)/eco $$@
 	mkdir $$(@D)/eco
 	$(if $(3),cp $(3) $$(@D)/eco/)
@@ -70,8 +72,15 @@ $(HANDOFF_DIR)/$(1)/manifest.json: $(addprefix $(HANDOFF_DIR)/$(1)/$(TOP),.gds .
 	    $(if $(5),--reports $(5)) --out $$@
 endef
 
-$(eval $(call handoff_views,a0,$(HANDOFF_A0_DIR),,--base))
-$(eval $(call handoff_views,b0,$(HANDOFF_B0_DIR),$(HANDOFF_RESPIN),--respin $(HANDOFF_RESPIN),layer_comparison.txt))
+$(eval $(call handoff_views,a0,$(HANDOFF_A0_DIR),,--base,,$(SDC),$(SETTINGS)))
+$(eval $(call handoff_views,b0,$(HANDOFF_B0_DIR),$(HANDOFF_RESPIN),--respin $(HANDOFF_RESPIN),layer_comparison.txt,$(SDC),$(SETTINGS)))
+$(eval $(call handoff_views,1g,$(HANDOFF_1G_DIR),,--grade,dropin_check.txt,$(G1_SDC),$(G1_SETTINGS)))
+
+# The grade's layout is built by the grade's own make, which reads this file too.
+ifneq ($(abspath $(FLOW_DIR)),$(abspath $(G1_FLOW_DIR)))
+$(HANDOFF_1G_DIR)/$(TOP).gds: rtl-1g
+	$(G1_MAKE) gds
+endif
 
 # B0's folder also holds the layer comparison with A0.
 $(HANDOFF_DIR)/b0/layer_comparison.txt: $(HANDOFF_LOGS)/a0/layout.sha256 $(HANDOFF_LOGS)/b0/layout.sha256 scripts/compare_layers.py
@@ -79,28 +88,36 @@ $(HANDOFF_DIR)/b0/layer_comparison.txt: $(HANDOFF_LOGS)/a0/layout.sha256 $(HANDO
 	set -o pipefail; $(COMPARE_LAYERS) --a0 $(HANDOFF_A0_DIR)/$(TOP).gds --b0 $(HANDOFF_B0_DIR)/$(TOP).gds > $@.new
 	mv $@.new $@
 
-# Each fault must be found by its check: a tighter input budget and a sourced helper
-# by the constraint check, and a missing supply pin, a sourced helper and a missing
-# timing model by the manifest.
+# Each fault must be found by its check, in A0's folder and in the grade's: a
+# tighter input budget and a sourced helper by the constraint check, and a missing
+# supply pin, a sourced helper and a missing timing model by the manifest.
+# $(call handoff_faults,NAME,LAYOUT_DIR,MANIFEST_OPTIONS,REPORTS)
 HANDOFF_CASES = $(HANDOFF_DIR)/cases
 
-handoff-bad: $(HANDOFF_DIR)/a0/manifest.json
-	mkdir -p $(HANDOFF_CASES)
-	$(PYTHON) tests/cases/handoff_faults.py $(HANDOFF_DIR)/a0 $(HANDOFF_CASES)/a0
-	! ( LAYOUT_DIR=$(HANDOFF_A0_DIR) CORNER=ss HANDOFF_SDC=$(HANDOFF_CASES)/a0/$(TOP)_func_ss.sdc \
-	    REFERENCE=$(HANDOFF_LOGS)/a0/reference_func_ss.txt FIGURES=$(HANDOFF_CASES)/figures_func_ss.txt \
-	    SUMMARY=$(HANDOFF_CASES)/check_func_ss.txt $(call layout_stage,flow/handoff_sdc_check.tcl,$(HANDOFF_CASES)/budget.log) )
-	grep -A1 '^FAIL sdc check: 1 of' $(HANDOFF_CASES)/budget.log
-	! ( LAYOUT_DIR=$(HANDOFF_A0_DIR) CORNER=tt HANDOFF_SDC=$(HANDOFF_CASES)/a0/$(TOP)_func_tt.sdc \
-	    REFERENCE=$(HANDOFF_LOGS)/a0/reference_func_tt.txt FIGURES=$(HANDOFF_CASES)/figures_func_tt.txt \
-	    SUMMARY=$(HANDOFF_CASES)/check_func_tt.txt $(call layout_stage,flow/handoff_sdc_check.tcl,$(HANDOFF_CASES)/helper.log) )
-	grep 'loads the clock arrival helper' $(HANDOFF_CASES)/helper.log
-	! $(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_CASES)/a0 --stepping a0 --layout $(HANDOFF_A0_DIR) \
-	    --layout-sums $(HANDOFF_LOGS)/a0/layout.sha256 --checks $(HANDOFF_LOGS)/a0/check_*.txt --base \
-	    --out $(HANDOFF_CASES)/a0/manifest.json > $(HANDOFF_CASES)/manifest.log
-	cat $(HANDOFF_CASES)/manifest.log
-	grep -q 'has no ground pin VSS on M7' $(HANDOFF_CASES)/manifest.log
-	grep -q 'func_tt.sdc reads another file' $(HANDOFF_CASES)/manifest.log
-	grep -q 'shift_tt.lib is missing' $(HANDOFF_CASES)/manifest.log
-	test $$(grep -c '^FAIL' $(HANDOFF_CASES)/manifest.log) -eq 3
-	@echo "handoff-bad: every fault was found"
+define handoff_faults
+	mkdir -p $(HANDOFF_CASES)/logs_$(1)
+	$(PYTHON) tests/cases/handoff_faults.py $(HANDOFF_DIR)/$(1) $(HANDOFF_CASES)/$(1)
+	! ( LAYOUT_DIR=$(2) CORNER=ss HANDOFF_SDC=$(HANDOFF_CASES)/$(1)/$(TOP)_func_ss.sdc \
+	    REFERENCE=$(HANDOFF_LOGS)/$(1)/reference_func_ss.txt FIGURES=$(HANDOFF_CASES)/logs_$(1)/figures_func_ss.txt \
+	    SUMMARY=$(HANDOFF_CASES)/logs_$(1)/check_func_ss.txt \
+	    $(call layout_stage,flow/handoff_sdc_check.tcl,$(HANDOFF_CASES)/logs_$(1)/budget.log) )
+	grep -A1 '^FAIL sdc check: 1 of' $(HANDOFF_CASES)/logs_$(1)/budget.log
+	! ( LAYOUT_DIR=$(2) CORNER=tt HANDOFF_SDC=$(HANDOFF_CASES)/$(1)/$(TOP)_func_tt.sdc \
+	    REFERENCE=$(HANDOFF_LOGS)/$(1)/reference_func_tt.txt FIGURES=$(HANDOFF_CASES)/logs_$(1)/figures_func_tt.txt \
+	    SUMMARY=$(HANDOFF_CASES)/logs_$(1)/check_func_tt.txt \
+	    $(call layout_stage,flow/handoff_sdc_check.tcl,$(HANDOFF_CASES)/logs_$(1)/helper.log) )
+	grep 'loads the clock arrival helper' $(HANDOFF_CASES)/logs_$(1)/helper.log
+	! $(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_CASES)/$(1) --stepping $(1) --layout $(2) \
+	    --layout-sums $(HANDOFF_LOGS)/$(1)/layout.sha256 --checks $(HANDOFF_LOGS)/$(1)/check_*.txt $(3) \
+	    $(if $(4),--reports $(4)) --out $(HANDOFF_CASES)/$(1)/manifest.json > $(HANDOFF_CASES)/logs_$(1)/manifest.log
+	cat $(HANDOFF_CASES)/logs_$(1)/manifest.log
+	grep -q 'has no ground pin VSS on M7' $(HANDOFF_CASES)/logs_$(1)/manifest.log
+	grep -q 'func_tt.sdc reads another file' $(HANDOFF_CASES)/logs_$(1)/manifest.log
+	grep -q 'shift_tt.lib is missing' $(HANDOFF_CASES)/logs_$(1)/manifest.log
+	test $$(grep -c '^FAIL' $(HANDOFF_CASES)/logs_$(1)/manifest.log) -eq 3
+endef
+
+handoff-bad: $(HANDOFF_DIR)/a0/manifest.json $(HANDOFF_DIR)/1g/manifest.json
+	$(call handoff_faults,a0,$(HANDOFF_A0_DIR),--base,)
+	$(call handoff_faults,1g,$(HANDOFF_1G_DIR),--grade,dropin_check.txt)
+	@echo "handoff-bad: every fault was found in the folders of A0 and the grade"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Manifest of one stepping's hand-off folder: each view's size and checksum, and the run that made it."""
+"""Manifest of one layout's hand-off folder: each view's size and checksum, and the run that made it."""
 import argparse
 import datetime
 import hashlib
@@ -30,6 +30,11 @@ def expected_views():
             "note": "The macro is the die's bounding square. M1 to M7 are obstructed over all of it, and the "
                     "notch (the north-east 0.4S by 0.4S) on every other layer. VDD and VSS are the M7 straps.",
         },
+    }
+    views["spare_map.json"] = {
+        "view": "spare-cell map",
+        "note": "Every spare cluster with its position and cells, each cell free or used, and for each spare "
+                "flop its clock leaf and its place in its scan chain, generated from the final layout.",
     }
     for mode in MODES:
         for corner in CORNERS:
@@ -95,13 +100,14 @@ def git(*arguments):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--folder", required=True, help="hand-off folder of one stepping")
-    parser.add_argument("--stepping", required=True)
+    parser.add_argument("--folder", required=True, help="hand-off folder of one layout")
+    parser.add_argument("--stepping", required=True, help="a0, b0 or 1g")
     parser.add_argument("--layout", required=True, help="folder of the final layout that the views come from")
     parser.add_argument("--layout-sums", required=True, help="sha256sum of the final layout's files")
     parser.add_argument("--checks", nargs="*", default=[], help="summaries of the constraint checks")
     parser.add_argument("--respin", nargs="*", default=[], help="respin scripts copied into eco/")
     parser.add_argument("--base", action="store_true", help="the stepping is the base layout, without respin scripts")
+    parser.add_argument("--grade", action="store_true", help="the 1.0 GHz grade, laid out anew without respin scripts")
     parser.add_argument("--reports", nargs="*", default=[], help="reports that the folder holds beside the views")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -137,10 +143,14 @@ def main():
     # respin scripts
     eco = os.path.join(folder, "eco")
     scripts = sorted(os.listdir(eco)) if os.path.isdir(eco) else []
-    if arguments.base:
-        respin = f"{arguments.stepping.upper()} is the base layout, which no respin script changes, so eco/ is empty."
+    if arguments.base or arguments.grade:
+        if arguments.grade:
+            respin = ("The 1.0 GHz grade is laid out anew from the B0 RTL, and no respin script changes it, "
+                      "so eco/ is empty.")
+        else:
+            respin = f"{arguments.stepping.upper()} is the base layout, which no respin script changes, so eco/ is empty."
         if scripts:
-            faults.append(f"eco/ of the base layout holds {', '.join(scripts)}")
+            faults.append(f"eco/ of a layout without respin holds {', '.join(scripts)}")
     else:
         respin = ("The .tcl scripts in eco/ make this layout from the routed A0 database, and the .patch files "
                   "hold the matching RTL changes.")
@@ -178,7 +188,8 @@ def main():
 
     manifest = {
         "design": TOP,
-        "stepping": arguments.stepping.upper(),
+        "stepping": "B0" if arguments.grade else arguments.stepping.upper(),
+        **({"grade": "1.0 GHz, configuration yelm_rpe_1g, clk at 1.000 ns"} if arguments.grade else {}),
         "run": {
             "commit": commit,
             "date": datetime.datetime.now(datetime.timezone.utc).isoformat(timespec="seconds"),
