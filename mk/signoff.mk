@@ -56,6 +56,7 @@ signoff-scripts-b0: $(B0_FINAL_GDS)
 
 # From a clean checkout: both steppings and the 1.0 GHz grade to GDS, the
 # sign-off command on each configuration, then the project's own checks of each,
+# the hand-off views of all three with the drop-in check of the grade against A0,
 # the rebuild check of A0 and B0 against their release, and the many-seed
 # regression of the bench. Every verdict is printed before the target fails on
 # any of them.
@@ -72,6 +73,8 @@ signoff: $(FINAL_GDS) $(B0_FINAL_GDS) $(B0_NETLIST) $(MACRO_VIEWS)
 	$(MAKE) --no-print-directory signoff-scripts-b0 || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts-1g || status=1; \
 	$(MAKE) --no-print-directory timing-groups-1g || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-bad dropin-check-bad spare-map-bad || status=1; \
 	$(MAKE) --no-print-directory check-rebuild || status=1; \
 	$(MAKE) --no-print-directory check-rebuild-bad || status=1; \
 	$(MAKE) --no-print-directory regress || status=1; \
