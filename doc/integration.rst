@@ -442,6 +442,87 @@ the ``ID`` register does not tell the grade from A0 or B0. The limits on late
 sub-acknowledgments and on the reuse of a GENERATION value fall to 520 us
 (Yelm-RPE interface manual, 1.0 GHz grade).
 
+Taking the grade in A0's place
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's abstract is equal to A0's: the same macro, size and origin, the
+same blockages, and every pin with the same direction, use, layer and shapes,
+the supply pins included. ``make dropin-check`` compares the two LEF files and
+the pins of the two sets of timing models, and fails on any difference. A chip
+that placed A0 therefore keeps the block's position, its pin access, its M8
+straps and the supply sources, and changes only what the table below lists.
+The clock figures come from ``make check-clock-tree`` and the hand-off
+constraints on the layouts of sign-off run 9, and the power and IR figures
+from that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - item
+     - A0 and B0
+     - grade
+     - what the chip changes
+   * - ``clk``
+     - 1.111 ns
+     - 1.000 ns
+     - the clock period, with the neighbours' port budgets kept in
+       picoseconds (table above)
+   * - mean ``clk`` arrival at the port registers, SS / TT / FF
+     - 285.0 / 200.4 / 153.6 ps
+     - 349.9 / 246.6 / 188.6 ps
+     - the neighbours' port registers are balanced 64.9 / 46.2 / 35.0 ps
+       later
+   * - ``clk`` insertion delay over all sinks, SS / TT / FF
+     - 286 to 329 / 200 to 231 / 151 to 179 ps
+     - 357 to 394 / 251 to 278 / 190 to 214 ps
+     - the chip's clock balance moves by the difference
+   * - ``clk`` skew over all sinks, SS / TT / FF
+     - 43 / 31 / 28 ps
+     - 36 / 28 / 24 ps
+     - nothing
+   * - mean ``ref_clk`` arrival, SS / TT / FF
+     - 43.8 / 30.2 / 22.8 ps
+     - 42.6 / 29.3 / 22.1 ps
+     - nothing beyond 1.2 ps
+   * - power, typical corner, workload
+     - 57.2 mW at 900 MHz, 42.1 mW of it the macros
+     - 64.8 mW at 1.0 GHz, 46.9 mW of it the macros
+     - the supply budget, 7.6 mW more
+   * - static IR drop, same M8 straps and sources
+     - 1.07% VDD, 1.14% VSS
+     - 1.19% VDD (8.3 mV), 1.28% VSS (9.0 mV)
+     - nothing, the block's share stays within 3% per rail
+   * - timing models and constraints
+     - ``build/handoff/a0`` (or ``b0``)
+     - ``build/handoff/1g``
+     - the Liberty and stand-alone SDC of each mode and corner
+   * - hit and completion latency
+     - 9 and 5 ``clk`` cycles
+     - 9 and 5 ``clk`` cycles
+     - nothing, so each latency is 10% shorter in time
+   * - late sub-acknowledgments and GENERATION reuse
+     - 580 us
+     - 520 us
+     - the transport engine's and software's bound
+   * - function
+     - A0, or B0
+     - B0
+     - software of Stepping B0
+
+The timing models of the two blocks differ arc by arc, because the grade's
+tree is later and its logic was sized for the shorter period. The drop-in
+report lists the largest differences of each model. Its figures are the
+largest entry of each arc's table, at the largest load and slew of the
+table, so they overstate what the chip sees at the budgets' 8 fF. The
+chip's timing must read the grade's models and constraints, never A0's.
+
+Every hand-off folder holds ``spare_map.json``, the map of the layout's spare
+cells: each cluster with its position and cells, each cell free or used, and
+each spare flop with its clock leaf and its place in its scan chain. The
+grade has 84 clusters (1,176 cells, none used), against 94 in A0 and B0 (27
+cells used in B0). A metal-only change of the grade starts from its own map.
+
 Estimates
 ---------
 
