@@ -13,7 +13,8 @@ to the architecture is reviewed the same way and added here. DR-20 to DR-22
 come from runs of the bench beyond its listed seeds and at 1.000 ns, and from
 the B0 sign-off's open item, after release 1.0. DR-23 to DR-27 come from a
 review of the plan for the 1.0 GHz grade ``yelm_rpe_1g`` (Yelm-RPE
-specification, 1.0 GHz grade).
+specification, 1.0 GHz grade), and DR-28 and DR-29 from its release as a
+drop-in for A0.
 
 Bench runs are named by their plusarg (``+test=NAME``). Layout runs are the
 first placement, the first full pass to GDS and sign-off, the floorplan
@@ -347,6 +348,33 @@ its sign-off).
        final netlists and final DEF with the digests of release 1.1, and
        ``make check-rebuild-bad`` fails on a DEF with one changed character;
        both are in ``make signoff``.
+   * - DR-28
+     - A chip that placed A0 takes the grade in its place. A pin, blockage or
+       size that drifts in the grade's abstract, or a pin whose direction
+       differs in its timing models, breaks the chip's routing or timing with
+       no error in the block's own sign-off.
+     - high
+     - The grade keeps A0's side, notch, pin placement and top routing layer,
+       and its abstract is written by the same script. The hand-off compares
+       the grade's abstract with A0's in full and the pins of the twelve
+       timing models, and lists the largest arc differences for the chip.
+     - ``make dropin-check`` in ``make handoff`` and ``make signoff``: equal
+       in sign-off run 10 (756 pins, 14 blockage shapes, 6 of 6 models).
+       ``make dropin-check-bad`` fails on a pin moved by one M4 track, a
+       dropped pin and a turned model pin.
+   * - DR-29
+     - A metal-only change of the grade must find spare cells near its logic,
+       on the right clock and off the paths that scan needs. The B0 respin
+       found A0's spares by query in each script, and a spare flop's clock
+       leaf and chain were known only from the database.
+     - medium
+     - Every hand-off folder holds the layout's spare-cell map: each cluster
+       with its position and cells, each cell free or used, and each spare
+       flop's clock leaf and place in its chain.
+     - ``make spare-map`` in ``make handoff``: B0's used cells equal the
+       respin scripts' lists (27), and A0 and the grade use none.
+       ``make spare-map-bad`` fails on a flop cut off its chain and on a
+       missing cluster cell.
 
 The review also recomputed and found sound: the forward and return latencies
 of 9 and 5 cycles against 12 and 6, the lead of each tracker increment over
