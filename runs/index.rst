@@ -263,3 +263,34 @@ counts global-route edges over the adjusted capacity.
      - 0
      - 0
      - 19,235
+   * - clean checkout of bf94af6 with the lock folder, ``make signoff``,
+       sign-off run 10, A0 and B0
+     - ``release_1.2.rst``
+     - GDS, full sign-off, PASS (28 and 29 checks); rebuild check equal to
+       release 1.1; hand-off of three layouts; regression 672 of 672
+     - 0 (worst +42.3)
+     - 0
+     - +2.9
+     - as run 8 (the same layouts)
+     - 0
+     - 19,069
+   * - the same run, the 1.0 GHz grade
+     - ``release_1.2.rst``
+     - GDS, full sign-off, PASS (28 checks, the die goal among them);
+       drop-in check equal to A0
+     - 0 (worst +26.8)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 19,235
+   * - release runs of bf94af6, three configurations
+     - ``release_1.2.rst``
+     - release bars: A0 PASS (29 passed), B0 PASS (30 passed), grade PASS
+       (29 passed)
+     - 0 (worst +26.8 grade, +42.3 A0)
+     - 0
+     - +2.9 (A0, B0), +8.5 (grade)
+     - as run 10
+     - 0
+     - 19,069 (A0, B0), 19,235 (grade)

@@ -16,24 +16,22 @@ with its own spare cells.
 
 ## Targets and results
 
-The A0 and B0 figures below come from sign-off run 8, `make signoff` on a
-clean checkout of commit 1496856 (release 1.1), and from the project's own
-checks that the same command ran on those layouts (`runs/release_1.1.rst`).
-The B0 layout is built in the same run from the A0 database
-(`runs/b0_respin.rst`). The grade's figures come from pass 3 of its first
-full pass, its sign-off and its project checks (`runs/grade_first_pass.rst`);
-where the grade's limit differs from A0's it is given in its column. Sign-off
-run 9, `make signoff` on a clean checkout of commit 204a0f2 (70 minutes,
-exit 0), built all three again: A0 and B0 came out byte for byte as in
-release 1.1, the grade's layout as in pass 3, and every figure below
-repeated.
+The figures below come from sign-off run 10, `make signoff` on a clean
+checkout of commit bf94af6 (release 1.2), and from the project's own checks
+that the same command ran on those layouts (`runs/release_1.2.rst`). The B0
+layout is built in the same run from the A0 database (`runs/b0_respin.rst`),
+and the grade's layout by its own flow (`runs/grade_first_pass.rst`); where
+the grade's limit differs from A0's it is given in its column. Every figure
+equals run 9's, and A0's and B0's netlists and DEF equal those of release
+1.1 byte for byte; only the check counts rose by one, since run 10's
+checkout had the lock folder beside it and run 9's had not.
 Setup is at SS (0.63 V, 100 C) and hold at FF, both with extracted parasitics
 and 5% OCV. Figures that involve the macros rest on their typical-only views
 and on the specification's macro power, so they are estimates.
 
-| target | limit | A0 (run 8) | B0 (run 8) | 1.0 GHz grade (pass 3) |
+| target | limit | A0 (run 10) | B0 (run 10) | 1.0 GHz grade (run 10) |
 | --- | --- | --- | --- | --- |
-| verdict of the sign-off command | SIGNOFF PASS | PASS, 27 checks | PASS, 28 checks (frozen with its listed exception, see below) | PASS, 28 checks |
+| verdict of the sign-off command | SIGNOFF PASS | PASS, 28 checks; release run PASS, 29 | PASS, 29 checks (frozen with its listed exception, see below); release run PASS, 30 | PASS, 28 checks; release run PASS, 29 |
 | setup, func, SS | 900 MHz (1.111 ns) | +42.3 ps | +42.4 ps | +26.8 ps at 1.0 GHz (1.000 ns) |
 | hold, FF, func and shift | 0 | +2.9 ps | +2.9 ps | +8.5 ps |
 | setup, shift (100 MHz), SS | 0 | +769.3 ps | +769.3 ps | +862.6 ps |
@@ -42,8 +40,9 @@ and on the specification's macro power, so they are estimates.
 | placed cells | about 50,000 (estimate), 100,000 at most | 49,697, of them 3,295 hold cells | 49,697, no cell added, removed, resized or moved | 49,968 |
 | SLVT share | 28% of cells | 2.8% | 2.8% | 8.9% |
 | utilization of the L-shaped core | 53% at synthesis | 53.3% at synthesis, 59.2% routed | the same | 53.4% at synthesis, 59.7% routed |
-| die | at most 39,383 um2 | 39,382 um2 (198.45 um square) | the same outline | 39,382 um2, A0's outline; the grade's die goal is not yet in its limits |
+| die | at most 39,383 um2 | 39,382 um2 (198.45 um square) | the same outline | 39,382 um2, A0's outline, held by the grade's locked die goal |
 | spare cells | 2 to 3% of instances, within about 15 um | 1,316 in 94 clusters, 2.65%, every free row within 13.5 um | 16 taken by the epoch change, 11 by the sticky bit (at most 30 each) | 1,176 in 84 clusters, 2.35%, every free row within 14.3 um |
+| abstract and timing-model pins against A0 | the grade takes A0's place | the reference | the same abstract | equal by the drop-in check: 756 pins, 14 blockage shapes, supply pins, pins of 6 of 6 models |
 | M1 and the layers below it | identical in A0 and B0 | | identical by the layer comparison; the frozen check passes with 58 nets excepted, whose only M1 difference is V1 vias | does not apply: a layout of its own |
 | clock insertion delay, all sinks, SS | 400 ps | 286 to 329 ps | the same tree | 357 to 394 ps |
 | clock skew, all sinks with the macros | 55 ps at each corner | 43 ps at SS, 31 ps at TT, 28 ps at FF | the same tree | 36 ps at SS, 28 ps at TT, 24 ps at FF |
@@ -61,13 +60,17 @@ and on the specification's macro power, so they are estimates.
 
 ## Status
 
-Release 1.1 is commit 1496856. Both steppings are signed off at the
-requirements' targets: run 8 ended in `SIGNOFF PASS yelm_rpe: 27 passed` and
-`SIGNOFF PASS yelm_rpe_b0: 28 passed`, the project's own checks of both
-passed on the same layouts, and the many-seed regression passed all 448 runs.
-The release runs of the sign-off command on both configurations came out as
-`SIGNOFF PASS` (`runs/release_1.1.rst`). The block is one flat level, so flat
-timing across a hierarchy does not arise.
+Release 1.2 is commit bf94af6. The steppings A0 and B0 and the 1.0 GHz
+grade are signed off at the requirements' targets: in run 10 the command
+gave `SIGNOFF PASS yelm_rpe: 28 passed`, `SIGNOFF PASS yelm_rpe_b0: 29
+passed` and `SIGNOFF PASS yelm_rpe_1g: 28 passed`, the project's own checks
+of all three passed on the same layouts, the rebuild check found A0 and B0
+equal to release 1.1, and the many-seed regression passed all 672 runs. The
+release runs of the command on the three configurations came out as
+`SIGNOFF PASS yelm_rpe: 29 passed`, `SIGNOFF PASS yelm_rpe_b0: 30 passed`
+and `SIGNOFF PASS yelm_rpe_1g: 29 passed` (`runs/release_1.2.rst`, with the wall time of each step).
+The block is one flat level, so flat timing across a hierarchy does not
+arise.
 
 A0 is frozen at commit 234f3fd. `make gds` builds its database from the
 committed RTL, constraints and flow (`build/flow/final/yelm_rpe.odb`), and
@@ -88,25 +91,27 @@ comparison (`make compare-layers`) stays as the evidence that M1 and every
 layer below it are identical in A0 and B0; both of these checks are seen to
 fail on a bad case.
 
-Release 1.1 fixes three findings of release 1.0 (`doc/design_review.rst`,
-DR-20 to DR-22). The B0 random runs that failed after `EPOCH` writes, and the
-phase runs that failed at exactly 1.000 ns, were faults of the testbench, not
-of the RTL: it gave a miss request to the wrong one of two writes of one key,
-checked tags learned from miss requests that may leave after their write's
-completion, and drove the resets on a clock edge. The B0 RTL and the A0
-RTL, constraints and flow are unchanged. `make regress` now runs the random
-and phase runs over 50 seeds and every listed run at 1.111 and 1.000 ns on
-both RTLs, in `make signoff` and in CI.
+Open, and not judged by any check, stated plainly:
 
-Two things are not judged by any check: the kit has no antenna rules and no
-device-level LVS deck. Macro timing, power and IR drop rest on the macros'
-typical-only views and the specification's macro power, and are estimates.
-Hold is met with +2.9 ps at FF on both steppings, because the ECO stage
-repairs only where its extraction shows a miss.
+- The grade's bench gaps (`doc/design_review.rst`, DR-23 and DR-24): no
+  bench run delivers a sub-acknowledgment hundreds of microseconds late, so
+  the interface's 520 us bound and the lap alias after 524 us are covered by
+  the documents alone, and no run aims a duplicate at a gap of one or two
+  cycles, though the random runs make them.
+- `+test=timeouts` uses 315,256 of its 320,000 watchdog cycles at 1.000 ns
+  (DR-26), so a change that adds latency to the timeout path could trip it.
+- The kit has no antenna rules and no device-level LVS deck.
+- Macro timing, power and IR drop rest on the macros' typical-only views and
+  the specification's macro power, and are estimates.
+- The grade's timing-group figures (`make timing-groups-1g`) come from the
+  flow's timer on the grade's extraction, not from the sign-off's.
+- Hold is met with +2.9 ps at FF on A0 and B0, because the ECO stage repairs
+  only where its extraction shows a miss; the grade has +8.5 ps.
 
 ## 1.0 GHz grade
 
-The grade `yelm_rpe_1g` (`signoff/yelm_rpe_1g.toml`, on its locked limits)
+The grade `yelm_rpe_1g` (`signoff/yelm_rpe_1g.toml`, on its locked limits,
+which hold it to A0's outline by the goal `die_area_um2` at most 39,383 um2)
 is built from the B0 RTL by `make gds-1g` in `build/1g/`, with its own
 constraints (`constraints/yelm_rpe_1g.sdc`) and settings
 (`flow/settings_1g.tcl`). The released A0 layout, timed at 1.000 ns before
@@ -115,12 +120,7 @@ The grade's own synthesis, placement and repair at 1.000 ns met every one of
 them with no RTL change, and its third pass to GDS gave `SIGNOFF PASS
 yelm_rpe_1g: 28 passed` after two changes of the clock tree and repair
 settings (`runs/grade_first_pass.rst`). Its bench runs, coverage, mutants and
-regression pass on its RTL. In sign-off run 9 the three configurations gave
-`SIGNOFF PASS yelm_rpe: 27 passed`, `SIGNOFF PASS yelm_rpe_b0: 28 passed` and
-`SIGNOFF PASS yelm_rpe_1g: 27 passed` (the lock check has nothing to compare
-in a checkout without the lock folder), the project's checks of all three
-passed, the rebuild check found the six A0 and B0 files of release 1.1 equal,
-and the regression passed 672 of 672 runs.
+regression pass on its RTL.
 
 The grade's RTL is frozen at commit 4dc40ac: the B0 RTL with no patch of
 the grade's own (`rtl_1g/`), S = 198.45 um (A0's outline, 53.4% over the L at
@@ -129,18 +129,22 @@ report, a review or a failing test. A0 and B0 are unchanged: `make signoff`
 checks that they rebuild to the netlists and DEF of release 1.1
 (`make check-rebuild`).
 
-Open for the grade: its die goal is not yet in its locked limits, so no
-check holds the outline yet; its hand-off views are not built (`make handoff`
-covers A0 and B0); it is not released, and the release run of the sign-off
-command has not been made on it. No bench run delivers a sub-acknowledgment
-hundreds of microseconds late, so the interface's 520 us bound and the lap
-alias after 524 us are covered by the documents alone, and no run aims a
-duplicate at a gap of one or two cycles, though the random runs make them
-(`doc/design_review.rst`, DR-23 and DR-24). Hold at FF is +8.5 ps.
+The grade is a drop-in for A0. `make handoff` builds its folder
+(`build/handoff/1g`) beside A0's and B0's with the same views, and
+`make dropin-check` compares its abstract with A0's in full (macro, class,
+size, origin, the notch's blockages, every pin's direction, use, layer and
+shapes, the supply pins) and the pins and directions of the two sets of
+timing models; it fails on any difference and lists the largest arc
+differences, which are expected. `doc/integration.rst` (Taking the grade in
+A0's place) says what a chip changes: `clk` at 1.000 ns, the clock insertion
+delay, power, the timing models, and the 520 us bound. Every hand-off folder
+holds the layout's spare-cell map (`spare_map.json`, `make spare-map`), from
+which the grade's next metal-only change starts.
 
-Release 1.0 was commit d9e6825 (`runs/release_1.0.rst`). The hand-off views
-of both steppings are built by `make handoff` (`doc/integration.rst`
-describes them).
+Release 1.1 was commit 1496856 (`runs/release_1.1.rst`) and release 1.0 was
+commit d9e6825 (`runs/release_1.0.rst`). Release 1.1 fixed three findings of
+release 1.0 (`doc/design_review.rst`, DR-20 to DR-22), all faults of the
+testbench, not of the RTL.
 
 The tools that synthesize, place and route, simulate and check equivalence,
 with their versions and the step that each runs, are listed in
@@ -160,7 +164,7 @@ needs and is not part of the repository.
 | `constraints/` | the SDC for the func and shift modes, of A0 and B0 and of the 1.0 GHz grade |
 | `flow/`, `scripts/` | the layout scripts (floorplan, grid, placement, scan, spares, clock tree, routing, ECO, hand-off views) and the project's own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | the sign-off configurations of A0 and B0 and the locked limits (of the 900 MHz block and of the 1.0 GHz grade) |
+| `signoff/` | the sign-off configurations of A0, B0 and the 1.0 GHz grade, the digests of release 1.1 and the locked limits (of the 900 MHz block and of the 1.0 GHz grade) |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Use
@@ -173,9 +177,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | --- | --- |
 | `bash .ci/run` | the landing checks: reference model, sign-off of lock, design, bench, coverage and mutants, the flow through placement, equivalence of the placed netlist, early sign-off, the floorplan check and the many-seed regression |
 | `make sim`, `make sim-b0` | every testbench run in Verilator, on the A0 and on the B0 RTL |
-| `make regress` | random and phase runs over 50 seeds and every listed run, on both RTLs at 1.111 and 1.000 ns |
+| `make regress` | random and phase runs over 50 seeds and every listed run, on the A0, B0 and grade RTLs at 1.111 and 1.000 ns |
 | `make model` | the Murphi models (needs the Debian package rumur; outside CI) |
 | `make gds` | the A0 flow to a routed, filled GDS |
 | `make b0-layout` | the two respin stages on the routed A0 database and the B0 GDS |
-| `make handoff` | GDS, abstract LEF, timing models, netlist, SPEF and stand-alone SDC of both steppings, with a manifest |
-| `make signoff` | every result of both steppings rebuilt from a clean checkout, then the sign-off command on both configurations and the project's own checks |
+| `make gds-1g` | the 1.0 GHz grade's flow to a routed, filled GDS in `build/1g/` |
+| `make handoff` | GDS, abstract LEF, timing models, netlist, SPEF, stand-alone SDC, spare-cell map and a manifest of A0, B0 and the grade, with the grade's drop-in check against A0 |
+| `make dropin-check`, `make spare-map` | the drop-in check of the grade against A0, and the spare-cell map of each layout |
+| `make signoff` | every result of A0, B0 and the grade rebuilt from a clean checkout, then the sign-off command on the three configurations, the project's own checks, the hand-off with the drop-in check, the rebuild check and the regression |
