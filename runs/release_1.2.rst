@@ -18,7 +18,7 @@ Sign-off run 10
 working checkout so that the lock folder was present, on this machine (15
 cores, 47 GB), with the command at ``-j 8``. It started at 21:24:06 and ended
 at 23:09:42 (1 hour 46 minutes) with exit status 0. The verdicts, as they
-came out:
+came out (the names in parentheses are added here):
 
 ::
 
@@ -38,7 +38,8 @@ came out:
    regress-bad: the regression failed on the B0 bench against the A0 RTL, as it must
 
 The grade's run held its outline against the locked die goal, with every
-other goal and check passing (excerpt of the goals check):
+other goal and check passing (items of the goals and lock checks, from its
+report, one a line):
 
 ::
 
@@ -52,7 +53,9 @@ other goal and check passing (excerpt of the goals check):
 A first run of the command on the grade with the locked die goal, in the
 working checkout at commit 5ce86be on run 9's layouts, had already given
 ``SIGNOFF PASS yelm_rpe_1g: 28 passed`` with ``die_area_um2 39382 (at most
-39383)``, in 27 minutes. Its output folder was in the build cache, which was
+39383)``, in 27 minutes. During that run a make call in the same checkout
+ran the grade's flow again, which rewrote the final layout with content
+equal byte for byte to the one being checked. Its output folder was in the build cache, which was
 lost when the machine was restarted, so the excerpt above is from run 10.
 
 Wall time of each step of run 10, from the time stamps of its log. Synthesis
