@@ -1,9 +1,14 @@
-# rebuild check of steppings A0 and B0 against the netlists and DEF of release 1.1
+# rebuild check of steppings A0 and B0 and of the 1.0 GHz grade against the
+# netlists and DEF of release 1.2
 
-RELEASE = 1.1
+RELEASE = 1.2
 RELEASE_DIGEST_FILE = signoff/release_$(RELEASE).sha256
 RELEASE_DIGEST = $(PYTHON) scripts/release_digest.py
-REBUILD_RESULTS = $(NETLIST) $(FINAL_DEF) $(FINAL_NETLIST) $(B0_NETLIST) $(B0_FINAL_DEF) $(B0_FINAL_NETLIST)
+G1_NETLIST = $(G1_FLOW_DIR)/synth/$(TOP).v
+G1_FINAL_NETLIST = $(G1_FLOW_DIR)/final/$(TOP).v
+REBUILD_STEPPING_RESULTS = $(NETLIST) $(FINAL_DEF) $(FINAL_NETLIST) $(B0_NETLIST) $(B0_FINAL_DEF) $(B0_FINAL_NETLIST)
+REBUILD_GRADE_RESULTS = $(G1_NETLIST) $(G1_FINAL_DEF) $(G1_FINAL_NETLIST)
+REBUILD_RESULTS = $(REBUILD_STEPPING_RESULTS) $(REBUILD_GRADE_RESULTS)
 REBUILD_BAD = $(BUILD)/rebuild_bad
 
 .PHONY: release-digest check-rebuild check-rebuild-bad
@@ -13,10 +18,14 @@ release-digest:
 	$(RELEASE_DIGEST) --write $(RELEASE_DIGEST_FILE) --release $(RELEASE) \
 	    --file 'A0 synthesized netlist=$(NETLIST)' --file 'A0 final netlist=$(FINAL_NETLIST)' \
 	    --file 'A0 final DEF=$(FINAL_DEF)' --file 'B0 synthesized netlist=$(B0_NETLIST)' \
-	    --file 'B0 final netlist=$(B0_FINAL_NETLIST)' --file 'B0 final DEF=$(B0_FINAL_DEF)'
+	    --file 'B0 final netlist=$(B0_FINAL_NETLIST)' --file 'B0 final DEF=$(B0_FINAL_DEF)' \
+	    --file 'grade synthesized netlist=$(G1_NETLIST)' --file 'grade final netlist=$(G1_FINAL_NETLIST)' \
+	    --file 'grade final DEF=$(G1_FINAL_DEF)'
 
 # This file is read before the B0 flow's, so the results are made by a second make
-# once every rule is known. An edit of a make file rebuilds nothing, because no
+# once every rule is known. The grade's files have no rule in this make, so the
+# grade's own make builds them, its DEF ahead of the final netlist that has no rule
+# and is written with it. An edit of a make file rebuilds nothing, because no
 # result depends on one. The check fails when a make file is newer than a result,
 # to avoid a pass on a build that predates the edit.
 REBUILD_MAKE_FILES = Makefile $(filter-out mk/rebuild.mk,$(wildcard mk/*.mk tools/*.mk))
@@ -26,23 +35,30 @@ REBUILD_MAKE_FILES = Makefile $(filter-out mk/rebuild.mk,$(wildcard mk/*.mk tool
 check-rebuild:
 	@test "$$(awk 'NF && !/^#/ { print $$(NF - 1) }' $(RELEASE_DIGEST_FILE) | sort)" = "$$(printf '%s\n' $(REBUILD_RESULTS) | sort)" \
 	    || { echo "check-rebuild: FAIL, the results of this build are not the files that $(RELEASE_DIGEST_FILE) lists"; exit 1; }
-	$(MAKE) --no-print-directory $(REBUILD_RESULTS)
+	$(MAKE) --no-print-directory $(REBUILD_STEPPING_RESULTS) rtl-1g
+	$(G1_MAKE) $(REBUILD_GRADE_RESULTS)
 	@newer=$$(for result in $(REBUILD_RESULTS); do find $(REBUILD_MAKE_FILES) -newer $$result; done | sort -u); \
 	if [ -n "$$newer" ]; then echo "check-rebuild: FAIL, the build predates an edit of" $$newer; exit 1; fi
 	$(RELEASE_DIGEST) --check $(RELEASE_DIGEST_FILE)
 
-# The bad case is the A0 final DEF with its die moved by one database unit, and the
-# target passes only when the check fails on that DEF and matches every other file.
-check-rebuild-bad: $(FINAL_DEF)
-	mkdir -p $(REBUILD_BAD)
-	sed '0,/^DIEAREA ( 0 0 )/s//DIEAREA ( 1 0 )/' $(FINAL_DEF) > $(REBUILD_BAD)/$(TOP).def
-	test "$$(cmp -l $(FINAL_DEF) $(REBUILD_BAD)/$(TOP).def | wc -l)" -eq 1
-	@status=0; $(RELEASE_DIGEST) --check $(RELEASE_DIGEST_FILE) --replace $(FINAL_DEF)=$(REBUILD_BAD)/$(TOP).def \
-	    > $(REBUILD_BAD)/check.log || status=$$?; \
-	grep '^FAIL' $(REBUILD_BAD)/check.log || true; \
-	if [ $$status -ne 1 ] || ! grep -q '^FAIL A0 final DEF: differs from the release$$' $(REBUILD_BAD)/check.log \
-	        || [ $$(grep '^FAIL' $(REBUILD_BAD)/check.log | grep -vc '^FAIL release digest:') -ne 1 ] \
-	        || [ $$(grep -c '^PASS' $(REBUILD_BAD)/check.log) -ne 5 ]; then \
-	    echo "check-rebuild-bad: the changed DEF went unseen (exit $$status)"; exit 1; \
-	fi; \
-	echo "check-rebuild-bad: the changed DEF was found"
+# Each bad case is a final DEF with its die moved by one database unit, first A0's
+# and then the grade's. The target passes only when the check fails on that DEF's
+# row alone and matches every other file.
+check-rebuild-bad: $(FINAL_DEF) rtl-1g
+	$(G1_MAKE) $(G1_FINAL_DEF)
+	@set -e; for case in "a0 $(FINAL_DEF) A0 final DEF" "1g $(G1_FINAL_DEF) grade final DEF"; do \
+	    set -- $$case; name=$$1; def=$$2; shift 2; \
+	    mkdir -p $(REBUILD_BAD)/$$name; \
+	    sed '0,/^DIEAREA ( 0 0 )/s//DIEAREA ( 1 0 )/' $$def > $(REBUILD_BAD)/$$name/$(TOP).def; \
+	    test "$$(cmp -l $$def $(REBUILD_BAD)/$$name/$(TOP).def | wc -l)" -eq 1 \
+	        || { echo "check-rebuild-bad: $$def has no die at the origin to move"; exit 1; }; \
+	    status=0; $(RELEASE_DIGEST) --check $(RELEASE_DIGEST_FILE) --replace $$def=$(REBUILD_BAD)/$$name/$(TOP).def \
+	        > $(REBUILD_BAD)/$$name/check.log || status=$$?; \
+	    grep '^FAIL' $(REBUILD_BAD)/$$name/check.log || true; \
+	    if [ $$status -ne 1 ] || ! grep -qx "FAIL $$*: differs from the release" $(REBUILD_BAD)/$$name/check.log \
+	            || [ $$(grep '^FAIL' $(REBUILD_BAD)/$$name/check.log | grep -vc '^FAIL release digest:') -ne 1 ] \
+	            || [ $$(grep -c '^PASS' $(REBUILD_BAD)/$$name/check.log) -ne $$(($(words $(REBUILD_RESULTS)) - 1)) ]; then \
+	        echo "check-rebuild-bad: the changed $$* went unseen (exit $$status)"; exit 1; \
+	    fi; \
+	    echo "check-rebuild-bad: the changed $$* was found"; \
+	done

@@ -57,7 +57,7 @@ signoff-scripts-b0: $(B0_FINAL_GDS)
 # From a clean checkout: both steppings and the 1.0 GHz grade to GDS, the
 # sign-off command on each configuration, then the project's own checks of each,
 # the hand-off views of all three with the drop-in check of the grade against A0,
-# the rebuild check of A0 and B0 against their release, and the many-seed
+# the rebuild check of all three against their release, and the many-seed
 # regression of the bench. Every verdict is printed before the target fails on
 # any of them.
 SIGNOFF_1G_OUT = $(BUILD)/signoff/full_1g
