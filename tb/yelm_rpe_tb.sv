@@ -329,6 +329,44 @@ module yelm_rpe_tb;
   longint      descriptors_accepted = 0;
   longint      tick_seen_cycle = 0;
 
+  // duplicates at a set gap
+  bit          gap_watch = 1'b0;
+  logic [127:0] ack_previous_data = '0;
+  longint      ack_previous_cycle = -10;
+  int          gap_copies [3];
+  int          gap_banks [3][4];
+  int          gap_last_entry [3];
+  int          gap_first_entry [3];
+
+  // acknowledgment placed against its timeout event
+  logic [127:0] meet_data = '0;
+  longint      meet_accept = -1;
+
+  // late copies
+  bit          late_run = 1'b0;
+  longint      late_seen = 0;
+  longint      late_bound_cycles = 0;
+  int          late_lose_every = 0;
+  int          copies_left = 0;
+  logic [127:0] copies_data [$];
+  int          copies_id [$];
+  longint      copies_left_at [$];
+  int          copies_group [$];
+  int          copies_sent_group [logic [127:0]];
+  longint      copies_sent_left [logic [127:0]];
+  int          copies_delivered [3];
+  int          copies_counted [3];
+  real         copies_age_min [3];
+  real         copies_age_max [3];
+  logic [127:0] real_held_data [$];
+  longint      real_held_when [$];
+  logic [47:0] real_held_cookie [$];
+  bit          real_held_check [$];
+  logic [8:0]  late_lap = '0;
+  longint      lap_first_cycle = -1;
+  int          laps_seen = 0;
+  longint      laps_cycles = 0;
+
   // port drivers
   logic [127:0] desc_queue [$];
   longint      desc_when [$];
@@ -1643,6 +1681,7 @@ module yelm_rpe_tb;
       credit_due.push_back(cycle + longint'(rand_range(1, credit_delay_max)));
       if (!transport_on) return;
       ack = make_ack(h.msg_id, h.lap, h.node, h.generation, 62'(rand128()));
+      if (late_run && late_header(h, slot, ack)) return;
       delay = rand_range(ack_delay_min, ack_delay_max);
       reused = 1'b0;
       for (int i = 0; i < reuse_id.size(); i++)
@@ -1712,6 +1751,137 @@ module yelm_rpe_tb;
         reuse_id.push_back(int'(h.msg_id));
         reuse_lap.push_back(h.lap);
       end
+    endfunction
+
+    // a byte-identical copy accepted one or two edges after the first
+    function void note_copy_gap(logic [127:0] data);
+      ack_t a;
+      int gap;
+      gap = int'(cycle - ack_previous_cycle);
+      if (gap_watch && data === ack_previous_data && gap >= 1 && gap <= 2) begin
+        a = ack_t'(data);
+        gap_copies[gap]++;
+        gap_banks[gap][a.msg_id[1:0]]++;
+        if (a.msg_id == 10'd1023) gap_last_entry[gap]++;
+        if (a.msg_id == 10'd0) gap_first_entry[gap]++;
+      end
+      ack_previous_data = data;
+      ack_previous_cycle = cycle;
+    endfunction
+
+    // Copies of every seventh acknowledgment are kept in three groups: sent at the
+    // bound, sent when the entry is taken in the last lap before the bound, and sent
+    // when the entry is taken again in the same lap. In the last two cases the new
+    // message's own acknowledgment is held back behind the copy, 400 cycles or, at
+    // the lap wrap, until the new message's write has completed.
+    function bit late_header(header_t h, int slot, logic [127:0] ack);
+      late_seen++;
+      if (late_lose_every > 0 && late_seen % late_lose_every == 0) return 1'b1;
+      if (late_seen == 1) late_lap = h.lap;
+      if (h.lap != late_lap) begin
+        late_lap = h.lap;
+        if (lap_first_cycle < 0) lap_first_cycle = cycle;
+        else begin
+          laps_seen++;
+          laps_cycles = cycle - lap_first_cycle;
+        end
+      end
+      if (copies_left > 0 && late_seen % 7 == 0) begin
+        copies_data.push_back(ack);
+        copies_id.push_back(int'(h.msg_id));
+        copies_left_at.push_back(cycle);
+        copies_group.push_back(copies_left % 3);
+        copies_left--;
+      end
+      for (int i = 0; i < copies_data.size(); i++) begin
+        ack_t copy;
+        if (copies_id[i] != int'(h.msg_id) || copies_group[i] == 0) continue;
+        copy = ack_t'(copies_data[i]);
+        if (copies_group[i] == 1 && (cycle < copies_left_at[i] + late_bound_cycles - 1100 ||
+                                     cycle > copies_left_at[i] + late_bound_cycles)) continue;
+        if (copies_group[i] == 2 && (copy.lap != h.lap || cycle < copies_left_at[i] + RING)) continue;
+        send_copy(i);
+        real_held_data.push_back(ack);
+        real_held_when.push_back(cycle + (copies_group[i] == 2 ? 1000 : 400));
+        real_held_cookie.push_back(slot >= 0 ? write_desc[slot].cookie : 48'd0);
+        real_held_check.push_back(copies_group[i] == 2 && slot >= 0);
+        copies_delete(i);
+        return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function void send_copy(int i);
+      copies_sent_group[copies_data[i]] = copies_group[i];
+      copies_sent_left[copies_data[i]] = copies_left_at[i];
+      direct_data.push_back(copies_data[i]);
+      direct_when.push_back(0);
+    endfunction
+
+    function void copies_delete(int i);
+      copies_data.delete(i);
+      copies_id.delete(i);
+      copies_left_at.delete(i);
+      copies_group.delete(i);
+    endfunction
+
+    // the first group at the bound, and the held acknowledgments when due
+    function void late_step();
+      for (int i = 0; i < copies_data.size(); i++) begin
+        if (copies_group[i] == 1 && cycle > copies_left_at[i] + late_bound_cycles)
+          fail($sformatf("bench: entry %0d not taken in the last lap before the bound", copies_id[i]));
+        if (copies_group[i] < 2 && cycle >= copies_left_at[i] + late_bound_cycles) begin
+          send_copy(i);
+          copies_delete(i);
+          i--;
+        end
+      end
+      for (int i = 0; i < real_held_data.size(); i++) begin
+        if (real_held_check[i] && cookies_done.exists(real_held_cookie[i])) real_held_when[i] = cycle;
+        if (real_held_when[i] > cycle) continue;
+        if (real_held_check[i] && !cookies_done.exists(real_held_cookie[i]))
+          fail($sformatf("lap wrap: cookie %h not complete 1,000 cycles after the copy was sent, so the copy was not counted for it",
+                         real_held_cookie[i]));
+        direct_data.push_back(real_held_data[i]);
+        direct_when.push_back(0);
+        real_held_data.delete(i);
+        real_held_when.delete(i);
+        real_held_cookie.delete(i);
+        real_held_check.delete(i);
+        i--;
+      end
+    endfunction
+
+    // the prediction for a copy as it is accepted
+    function void judge_late_copy(logic [127:0] data);
+      ack_t a;
+      int group;
+      int id;
+      bit counted;
+      real age;
+      longint left;
+      a = ack_t'(data);
+      id = int'(a.msg_id);
+      group = copies_sent_group[data];
+      left = copies_sent_left[data];
+      age = real'(cycle - left) / cycles_per_us;
+      copies_sent_group.delete(data);
+      copies_sent_left.delete(data);
+      counted = ack_intact(data) && a.generation == generation && entry_live[id] && entry_lap[id] == a.lap &&
+                entry_node[id] == a.node;
+      if (copies_delivered[group] == 0 || age < copies_age_min[group]) copies_age_min[group] = age;
+      if (copies_delivered[group] == 0 || age > copies_age_max[group]) copies_age_max[group] = age;
+      copies_delivered[group]++;
+      if (counted) copies_counted[group]++;
+      if (group < 2 && counted)
+        fail($sformatf("copy for entry %0d lap %0d meets its entry live in the same lap %0.1f us after its header",
+                       id, a.lap, age));
+      if (group == 2 && !counted)
+        fail($sformatf("bench: copy for entry %0d lap %0d sent at the lap wrap finds the entry %s (lap %0d)",
+                       id, a.lap, entry_live[id] ? "live" : "free", entry_lap[id]));
+      if (group == 2 && counted && cycle <= left + late_bound_cycles)
+        fail($sformatf("copy for entry %0d lap %0d counted against a new message %0.1f us after its header, inside the bound",
+                       id, a.lap, age));
     endfunction
 
     function logic [127:0] stray_ack();
@@ -2687,13 +2857,82 @@ module yelm_rpe_tb;
       check_registers();
     endtask
 
+    // Every message's acknowledgment is sent twice, the copy exactly one or two
+    // cycles after the first was accepted, in ring order over the wrap. A write's
+    // messages are acknowledged four cycles apart or more, so a copy counted again
+    // would complete its write while a later replica is still open.
+    task duplicate_gaps();
+      logic [31:0] drops_before;
+      int duplicates;
+      reg_write(REG_TIMEOUT, 32'd200);
+      reg_write(REG_STATUS, 32'h0000_001F);
+      wait_quiet();
+      reg_read(REG_DROP_COUNT);
+      reg_read(REG_STATUS);
+      wait_quiet();
+      drops_before = count_drop;
+      duplicates = 0;
+      for (int gap = 1; gap <= 2; gap++) begin
+        int sent;
+        longint start;
+        transport_defaults();
+        ack_spacing = gap;
+        hold_next = 1 << 30;
+        held_acks.delete();
+        gap_watch = 1'b1;
+        sent = 0;
+        start = cycle;
+        while (sent < 1100) begin
+          if (held_acks.size() < 12 && desc_queue.size() == 0 && !desc_active) send_now(workload_write(1));
+          if (held_acks.size() > 0 && direct_data.size() == 0 && !ack_active && cycle >= ack_last_accept + 3) begin
+            direct_data.push_back(held_acks[0]);
+            direct_when.push_back(0);
+            direct_data.push_back(held_acks.pop_front());
+            direct_when.push_back(0);
+            sent++;
+          end
+          step(1);
+          if (cycle - start > 40000) begin
+            fail($sformatf("duplicates at a gap of %0d: only %0d sent in 40,000 cycles", gap, sent));
+            break;
+          end
+        end
+        hold_next = 0;
+        while (held_acks.size() > 0) begin
+          direct_data.push_back(held_acks.pop_front());
+          direct_when.push_back(0);
+        end
+        wait_quiet();
+        gap_watch = 1'b0;
+        duplicates += sent;
+        $display("duplicates %0d cycle after the first copy: %0d reached, banks %0d %0d %0d %0d, entry 1023 %0d times, entry 0 %0d times",
+                 gap, gap_copies[gap], gap_banks[gap][0], gap_banks[gap][1], gap_banks[gap][2], gap_banks[gap][3],
+                 gap_last_entry[gap], gap_first_entry[gap]);
+        if (gap_copies[gap] < 100 || gap_last_entry[gap] == 0 || gap_first_entry[gap] == 0 ||
+            gap_banks[gap][0] == 0 || gap_banks[gap][1] == 0 || gap_banks[gap][2] == 0 || gap_banks[gap][3] == 0)
+          fail($sformatf("duplicates at a gap of %0d cycles not reached at 100 messages, every bank and the wrap", gap));
+      end
+      transport_defaults();
+      if (count_drop != drops_before + 32'(duplicates))
+        fail($sformatf("bench: %0d drops predicted for %0d duplicates", count_drop - drops_before, duplicates));
+      if (!status_set[1]) fail("bench: STATUS.DROP not predicted after the duplicates");
+      reg_read(REG_DROP_COUNT, CHECK_VALUE, drops_before + 32'(duplicates));
+      reg_read(REG_STATUS);
+      check_registers();
+    endtask
+
     task run_acks();
+      string part;
       power_up(2, 64);
       fill_workload_map(3);
       for (int volume = 1; volume <= 4; volume++)
         for (int chunk = 0; chunk < 16; chunk += 3)
           fill(map_key(12'(volume), 29'(chunk)), volume - 1, 1'b1, random_entry(chunk % 4));
       wait_quiet();
+      if ($value$plusargs("part=%s", part) && part == "duplicates") begin
+        duplicate_gaps();
+        return;
+      end
 
       // duplicates, losses, corruption, late and stray acknowledgments
       transport_defaults();
@@ -2761,6 +3000,8 @@ module yelm_rpe_tb;
       feeding = 1'b0;
       wait_quiet();
       check_registers();
+
+      duplicate_gaps();
     endtask
 
     function bit write_done_timeout(logic [47:0] cookie);
@@ -2781,7 +3022,11 @@ module yelm_rpe_tb;
 
     // An acknowledgment that meets the timeout event of its own message at the match.
     // The timeout pointer's phase is taken from the completion of a message that timed
-    // out, and the acknowledgment is placed at offsets around the predicted event.
+    // out, and the acknowledgment is aimed at offsets around the predicted event. The
+    // offset reached is measured from the ports: the event cycle from the completion of
+    // a message that timed out, and the match cycle from the acceptance cycle plus the
+    // latency that acknowledged messages show. Each offset from -4 to +4 must be reached
+    // twice. Up to 0 the acknowledgment is counted, from +1 the timeout.
     task ack_timeout_collisions();
       descriptor_t d;
       longint event_cycle;
@@ -2789,6 +3034,10 @@ module yelm_rpe_tb;
       int window;
       longint visit;
       longint tick_two;
+      int reached [9];
+      int trials;
+      int match_latency;
+      bit latency_known;
       reg_write(REG_TIMEOUT, 32'd1);
       wait_quiet();
       transport_defaults();
@@ -2798,39 +3047,101 @@ module yelm_rpe_tb;
       wait_cookie(d.cookie, us_cycles(5.0), "lost message with TIMEOUT 1");
       event_cycle = longint'(cookies_done[d.cookie]) - 4;
       event_id = dropped_id;
-      find_tick();
-      for (int offset = -4; offset <= 4; offset++) begin
+      reg_read(REG_ACK_COUNT);
+      wait_quiet();
+      foreach (reached[i]) reached[i] = 0;
+      match_latency = 2;
+      latency_known = 1'b0;
+      trials = 0;
+      while (trials < 60) begin
+        int aim;
+        int offset;
+        int id;
+        longint built;
+        bit usable;
+        bit acknowledged;
+        logic [31:0] acks_before;
+        logic [31:0] timeouts_before;
+        logic [31:0] drops_before;
+        ack_t held;
+        aim = 99;
+        for (int k = 0; k < 9; k++) if (reached[k] < 2 && aim == 99) aim = k - 4;
+        if (aim == 99) break;
+        trials++;
+        find_tick();
         wait_quiet();
+        acks_before = count_ack;
+        timeouts_before = count_timeout;
+        drops_before = count_drop;
         hold_next = 1;
         held_acks.delete();
         d = workload_write(1);
         send(d);
         while (held_acks.size() == 0) step(1);
-        begin
-          ack_t held;
-          int id;
-          longint built;
-          held = ack_t'(held_acks[0]);
-          id = int'(held.msg_id);
-          built = held_cycle - 2;
-          // two tick boundaries after the header was built
-          tick_two = tick_seen_cycle;
-          while (tick_two <= built) tick_two += us_cycles(1.0);
-          tick_two += us_cycles(1.0);
-          window = ((id >> 2) - (event_id >> 2) + 256) % 256;
-          visit = event_cycle + 7 * window;
-          while (visit < tick_two + 2) visit += 1792;
-          direct_data.push_back(held_acks.pop_front());
-          direct_when.push_back(visit + offset - 3);
-          wait_cookie(d.cookie, us_cycles(6.0), "collision of an acknowledgment and its timeout");
-          if (write_done_timeout(d.cookie)) $display("acknowledgment %0d cycles from the predicted timeout event: timed out", offset);
-          else $display("acknowledgment %0d cycles from the predicted timeout event: acknowledged", offset);
-          if (cookies_done.exists(d.cookie) && write_done_timeout(d.cookie)) begin
-            event_cycle = longint'(cookies_done[d.cookie]) - 4;
-            event_id = id;
-          end
+        held = ack_t'(held_acks[0]);
+        id = int'(held.msg_id);
+        built = held_cycle - 2;
+
+        // the first pass after two tick boundaries, kept clear of the boundary
+        tick_two = tick_seen_cycle;
+        while (tick_two <= built) tick_two += us_cycles(1.0);
+        tick_two += us_cycles(1.0);
+        window = ((id >> 2) - (event_id >> 2) + 256) % 256;
+        visit = event_cycle + 7 * window;
+        while (visit < tick_two - 16) visit += 1792;
+        usable = visit >= tick_two + 16;
+        meet_data = held_acks[0];
+        meet_accept = -1;
+        direct_data.push_back(held_acks.pop_front());
+        direct_when.push_back(usable ? visit + aim - match_latency - 1 : visit - 60);
+        wait_cookie(d.cookie, us_cycles(6.0), "collision of an acknowledgment and its timeout");
+        if (!cookies_done.exists(d.cookie) || meet_accept < 0) break;
+        acknowledged = !write_done_timeout(d.cookie);
+        if (acknowledged) begin
+          int latency;
+          latency = int'(longint'(cookies_done[d.cookie]) - 4 - meet_accept);
+          if (latency_known && latency != match_latency)
+            fail($sformatf("acknowledgment counted %0d cycles after its acceptance, %0d before", latency, match_latency));
+          match_latency = latency;
+          latency_known = 1'b1;
+        end else begin
+          if (longint'(cookies_done[d.cookie]) - 4 != visit)
+            fail($sformatf("bench: timeout event at cycle %0d, predicted %0d", longint'(cookies_done[d.cookie]) - 4, visit));
+          event_cycle = longint'(cookies_done[d.cookie]) - 4;
+          event_id = id;
         end
+        offset = int'(meet_accept + match_latency - visit);
+        if (!usable) begin
+          $display("acknowledgment %0d cycles from the timeout event: not counted, the pass is too close to a tick", offset);
+          wait_quiet();
+          continue;
+        end
+        if (!latency_known) begin
+          $display("acknowledgment %0d cycles from the timeout event: not counted, match latency not yet known", offset);
+          wait_quiet();
+          continue;
+        end
+        $display("acknowledgment %0d cycles from the timeout event: %s", offset, acknowledged ? "acknowledged" : "timed out");
+        if (offset >= -4 && offset <= 4) reached[offset + 4]++;
+        if (acknowledged != (offset <= 0))
+          fail($sformatf("acknowledgment %0d cycles from the timeout event of its message %s", offset,
+                         acknowledged ? "was counted" : "lost to the timeout"));
+
+        // one decrement for the write, counted once as acknowledged or as timed out
+        reg_read(REG_ACK_COUNT);
+        reg_read(REG_TIMEOUT_COUNT);
+        reg_read(REG_DROP_COUNT);
+        wait_quiet();
+        if (count_ack - acks_before != (acknowledged ? 1 : 0) || count_timeout - timeouts_before != (acknowledged ? 0 : 1) ||
+            count_drop - drops_before != (acknowledged ? 0 : 1))
+          fail($sformatf("offset %0d: ACK_COUNT, TIMEOUT_COUNT and DROP_COUNT rose by %0d, %0d and %0d", offset,
+                         count_ack - acks_before, count_timeout - timeouts_before, count_drop - drops_before));
       end
+      meet_data = '0;
+      $display("acknowledgments reached at offsets -4 to +4 from the timeout event: %0d %0d %0d %0d %0d %0d %0d %0d %0d in %0d trials",
+               reached[0], reached[1], reached[2], reached[3], reached[4], reached[5], reached[6], reached[7], reached[8], trials);
+      foreach (reached[k])
+        if (reached[k] < 2) fail($sformatf("offset %0d from the timeout event reached %0d times, expected 2", k - 4, reached[k]));
       wait_quiet();
       check_registers();
 
@@ -3014,6 +3325,68 @@ module yelm_rpe_tb;
       lost_in_stream(us_cycles(7.0));
       feeding = 1'b0;
       wait_quiet();
+      check_registers();
+    endtask
+
+    // The ring turns at full rate for more than 512 laps while copies of some
+    // acknowledgments are held and sent late (see late_header).
+    task run_late_acks();
+      longint start;
+      real bound_us;
+      power_up(200, 64);
+
+      // three replicas on one node, so an entry taken 512 laps later has the copy's node
+      for (int volume = 1; volume <= 4; volume++)
+        for (int chunk = 0; chunk < 16; chunk++) begin
+          entry_t entry;
+          entry = random_entry(3);
+          entry.node0 = 7'd5;
+          entry.node1 = 7'd5;
+          entry.node2 = 7'd5;
+          fill(map_key(12'(volume), 29'(chunk)), volume - 1, 1'b1, entry);
+        end
+      wait_quiet();
+
+      bound_us = clk_period < 1.05 ? 520.0 : 580.0;
+      late_bound_cycles = us_cycles(bound_us);
+      transport_defaults();
+      ack_in_order = 1'b1;
+      feed_extents_max = 2;
+      // +lose=N loses every Nth acknowledgment, so lost messages stay live until they
+      // time out and the head passes over them
+      void'($value$plusargs("lose=%d", late_lose_every));
+      late_run = 1'b1;
+      late_seen = 0;
+      copies_left = 3 * 48;
+      feeding = 1'b1;
+      start = cycle;
+      while (copies_left > 0 || copies_data.size() > 0 || real_held_data.size() > 0) begin
+        late_step();
+        step(1);
+        if (cycle > start + late_bound_cycles + us_cycles(80.0)) begin
+          fail($sformatf("late copies: %0d not sent, %0d acknowledgments still held", copies_data.size(), real_held_data.size()));
+          break;
+        end
+      end
+      feeding = 1'b0;
+      wait_quiet();
+      late_run = 1'b0;
+
+      $display("late copies sent at the bound of %0.0f us: %0d, %0.1f to %0.1f us after their header, %0d counted",
+               bound_us, copies_delivered[0], copies_age_min[0], copies_age_max[0], copies_counted[0]);
+      $display("late copies sent when the entry was taken in the last lap before the bound: %0d, %0.1f to %0.1f us after their header, %0d counted",
+               copies_delivered[1], copies_age_min[1], copies_age_max[1], copies_counted[1]);
+      $display("late copies sent when the entry was taken again in the same lap: %0d, %0.1f to %0.1f us after their header, %0d counted",
+               copies_delivered[2], copies_age_min[2], copies_age_max[2], copies_counted[2]);
+      if (laps_seen > 0)
+        $display("ring: %0d laps in %0d cycles, %0.1f cycles a lap, 512 laps in %0.1f us",
+                 laps_seen, laps_cycles, real'(laps_cycles) / real'(laps_seen),
+                 512.0 * real'(laps_cycles) / real'(laps_seen) / cycles_per_us);
+      for (int group = 0; group < 3; group++)
+        if (copies_delivered[group] != 48)
+          fail($sformatf("late copies: %0d of group %0d accepted, expected 48", copies_delivered[group], group));
+      if (copies_counted[0] + copies_counted[1] != 0 || copies_counted[2] != 48)
+        fail("late copies: counted other than at the lap wrap");
       check_registers();
     endtask
 
@@ -3996,6 +4369,9 @@ module yelm_rpe_tb;
         ack_ready_history = {ack_ready_history[1:0], ack_ready === 1'b1};
         ack_accept_history = {ack_accept_history[1:0], ack_valid && ack_ready === 1'b1};
         if (ack_valid && ack_ready === 1'b1) begin
+          note_copy_gap(ack_data);
+          if (ack_data === meet_data) meet_accept = cycle;
+          if (late_run && copies_sent_group.exists(ack_data)) judge_late_copy(ack_data);
           ack_last_accept = cycle;
           ack_taken = 1'b1;
           process_ack(ack_data);
@@ -4211,8 +4587,10 @@ module yelm_rpe_tb;
       check_reference();
       case (test_name)
         "workload": watchdog_cycles = 120000;
-        "timeouts": watchdog_cycles = 320000;
+        "timeouts": watchdog_cycles = 1000000;
+        "late_acks": watchdog_cycles = 1400000;
         "phase": watchdog_cycles = 260000;
+        "random": watchdog_cycles = 300000;
         default: watchdog_cycles = 200000;
       endcase
       case (test_name)
@@ -4221,6 +4599,7 @@ module yelm_rpe_tb;
         "review": run_review();
         "acks": run_acks();
         "timeouts": run_timeouts();
+        "late_acks": run_late_acks();
         "backpressure": run_backpressure();
         "fills": run_fills();
         "resets": run_resets();
