@@ -1,7 +1,8 @@
 # Many-seed regression: the random and phase runs on the A0 RTL, the B0 RTL and
 # the RTL of speed grade yelm_rpe_1g, over REGRESS_SEEDS at each period of
-# REGRESS_PERIODS, and every run that design.json (A0 RTL), design_b0.json (B0 RTL)
-# and design_1g.json (the grade's RTL) list, at the same periods.
+# REGRESS_PERIODS, every run that design.json (A0 RTL), design_b0.json (B0 RTL)
+# and design_1g.json (the grade's RTL) list, and the late-acknowledgment run, which
+# is too long for the sign-off's list, at the same periods.
 # On the B0 RTL and the grade's RTL the bench runs as +stepping=b0, which fills every
 # entry with the epoch that EPOCH holds unless a case means to miss; the A0 bench
 # fills entries with other epochs, so sim-b0-mismatch shows it failing on the B0 RTL.
@@ -15,16 +16,25 @@ REGRESS_RUNS = \
     --random a0:random:$(REGRESS_SEEDS) --random a0:phase:$(REGRESS_SEEDS) \
     --random b0:random:$(REGRESS_SEEDS):+stepping=b0 --random b0:phase:$(REGRESS_SEEDS):+stepping=b0 \
     --random 1g:random:$(REGRESS_SEEDS):+stepping=b0 --random 1g:phase:$(REGRESS_SEEDS):+stepping=b0 \
-    --listed a0:design.json --listed b0:design_b0.json --listed 1g:design_1g.json
+    --listed a0:design.json --listed b0:design_b0.json --listed 1g:design_1g.json \
+    --random a0:late_acks:1 --random b0:late_acks:1:+stepping=b0 --random 1g:late_acks:1:+stepping=b0
 
-.PHONY: regress regress-bad
+# Listed misses: the late-acknowledgment run with one acknowledgment in 10,000 lost. The
+# head passes the lost messages' live entries two a cycle, so 512 laps take less than
+# the bound and a copy inside the bound is counted against a new message.
+REGRESS_MISSES = \
+    --miss a0:late_acks:1:+lose=10000 --miss b0:late_acks:1:+stepping=b0,+lose=10000 \
+    --miss 1g:late_acks:1:+stepping=b0,+lose=10000 --miss-says 'inside the bound'
+
+.PHONY: regress regress-bad late-acks late-acks-1g
 
 regress: sim-build sim-b0-build sim-1g-build
 	$(PYTHON) scripts/regress.py --binary a0=$(SIM_BINARY) --binary b0=$(SIM_B0_BINARY) --binary 1g=$(SIM_1G_BINARY) \
-	    $(REGRESS_RUNS) \
+	    $(REGRESS_RUNS) $(REGRESS_MISSES) --first late_acks --first timeouts \
 	    --periods $(REGRESS_PERIODS) --jobs $(REGRESS_JOBS) --out $(REGRESS_DIR) > $(REGRESS_DIR).log 2>&1; \
 	    status=$$?; grep -E ' FAIL |^regression:|^regress:' $(REGRESS_DIR).log | tail -40; \
-	    grep -E ' RTL .* passed, ' $(REGRESS_DIR).log; exit $$status
+	    grep -E ' RTL .* passed, ' $(REGRESS_DIR).log; \
+	    $(PYTHON) scripts/watchdog_needs.py --bench tb/yelm_rpe_tb.sv --regress $(REGRESS_DIR) || status=1; exit $$status
 
 # The regression must fail when the B0 bench meets the A0 RTL, whose hits ignore EPOCH.
 regress-bad: sim-build
@@ -34,3 +44,30 @@ regress-bad: sim-build
 	    if [ $$status -ne 0 ] && grep -q '^regression: 0 passed, 2 failed' $(REGRESS_DIR)_bad.log; then \
 	        echo "regress-bad: the regression failed on the B0 bench against the A0 RTL, as it must"; \
 	    else echo "regress-bad: the regression did not fail on the B0 bench against the A0 RTL"; exit 1; fi
+	@$(PYTHON) scripts/regress.py --binary a0=$(SIM_BINARY) --miss a0:fills:1 --miss-says 'inside the bound' \
+	    --periods 1.111 --jobs 1 --out $(REGRESS_DIR)_bad_miss > $(REGRESS_DIR)_bad_miss.log 2>&1; \
+	    status=$$?; tail -1 $(REGRESS_DIR)_bad_miss.log; \
+	    if [ $$status -ne 0 ] && grep -q 'FAIL .* listed miss passed' $(REGRESS_DIR)_bad_miss.log; then \
+	        echo "regress-bad: the regression failed on a listed miss that passed, as it must"; \
+	    else echo "regress-bad: the regression did not fail on a listed miss that passed"; exit 1; fi
+	@rm -rf $(REGRESS_DIR)_bad_watchdog; mkdir -p $(REGRESS_DIR)_bad_watchdog
+	@printf '%s\n' '# one run that needs more than half its watchdog' \
+	    'a0 RTL  1.000 ns  listed in design.json: +test=timeouts    pass   20.0 s' > $(REGRESS_DIR)_bad_watchdog/report.txt
+	@echo 'run timeouts, stepping a0: 600000 cycles, 1 headers, 1 acknowledgments, 1 completions, 1 resets' \
+	    > $(REGRESS_DIR)_bad_watchdog/run_0000.log
+	@status=0; $(PYTHON) scripts/watchdog_needs.py --bench tb/yelm_rpe_tb.sv --regress $(REGRESS_DIR)_bad_watchdog \
+	    > $(REGRESS_DIR)_bad_watchdog.log 2>&1 || status=$$?; tail -1 $(REGRESS_DIR)_bad_watchdog.log; \
+	    if [ $$status -eq 1 ] && grep -q '^timeouts .*FAIL, under 2 times' $(REGRESS_DIR)_bad_watchdog.log; then \
+	        echo "regress-bad: the watchdog check failed on a run that needs 600,000 cycles, as it must"; \
+	    else echo "regress-bad: the watchdog check did not fail on a run that needs 600,000 cycles"; exit 1; fi
+
+# the late-acknowledgment run alone at 1.000 ns, on the A0 RTL and on the grade's RTL
+late-acks: sim-build
+	@$(PYTHON) scripts/regress.py --binary a0=$(SIM_BINARY) --random a0:late_acks:1 \
+	    --periods 1.000 --jobs 1 --out $(REGRESS_DIR)_late_acks > $(REGRESS_DIR)_late_acks.log 2>&1; \
+	    status=$$?; tail -1 $(REGRESS_DIR)_late_acks.log; exit $$status
+
+late-acks-1g: sim-1g-build
+	@$(PYTHON) scripts/regress.py --binary 1g=$(SIM_1G_BINARY) --random 1g:late_acks:1:+stepping=b0 \
+	    --periods 1.000 --jobs 1 --out $(REGRESS_DIR)_late_acks_1g > $(REGRESS_DIR)_late_acks_1g.log 2>&1; \
+	    status=$$?; tail -1 $(REGRESS_DIR)_late_acks_1g.log; exit $$status
