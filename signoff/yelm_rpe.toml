@@ -71,6 +71,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
 
+# planted faults of the acknowledgment match, each caught by the bench or by the
+# late-acknowledgment run
+[[fault]]
+name = "copy_counted_again"
+patch = "tests/faults/copy_counted_again.patch"
+fails = "bench"
+
+[[fault]]
+name = "lap_unmatched"
+patch = "tests/faults/lap_unmatched.patch"
+command = "make late-acks"
+says = "regression: 0 passed, 1 failed"
+
+[[fault]]
+name = "event_decrements_twice"
+patch = "tests/faults/event_decrements_twice.patch"
+fails = "bench"
+
 # [power] below is written by scripts/power_sources.py from the final DEF; do not edit it by hand
 [power]
 sources.VDD = [["M7", 4.040, 5.000], ["M7", 4.040, 25.000], ["M7", 4.040, 45.000], ["M7", 4.040, 65.000], ["M7", 4.040, 85.000], ["M7", 4.040, 105.000], ["M7", 4.040, 125.000], ["M7", 4.040, 145.000], ["M7", 4.040, 165.000], ["M7", 4.040, 185.000], ["M7", 14.840, 5.000], ["M7", 14.840, 25.000], ["M7", 14.840, 45.000], ["M7", 14.840, 65.000], ["M7", 14.840, 85.000], ["M7", 14.840, 105.000], ["M7", 14.840, 125.000], ["M7", 14.840, 145.000], ["M7", 14.840, 165.000], ["M7", 14.840, 185.000], ["M7", 25.640, 5.000], ["M7", 25.640, 25.000], ["M7", 25.640, 45.000], ["M7", 25.640, 65.000], ["M7", 25.640, 85.000], ["M7", 25.640, 105.000], ["M7", 25.640, 125.000], ["M7", 25.640, 145.000], ["M7", 25.640, 165.000], ["M7", 25.640, 185.000], ["M7", 36.440, 5.000], ["M7", 36.440, 25.000], ["M7", 36.440, 45.000], ["M7", 36.440, 65.000], ["M7", 36.440, 85.000], ["M7", 36.440, 105.000], ["M7", 36.440, 125.000], ["M7", 36.440, 145.000], ["M7", 36.440, 165.000], ["M7", 36.440, 185.000], ["M7", 47.240, 5.000], ["M7", 47.240, 25.000], ["M7", 47.240, 45.000], ["M7", 47.240, 65.000], ["M7", 47.240, 85.000], ["M7", 47.240, 105.000], ["M7", 47.240, 125.000], ["M7", 47.240, 145.000], ["M7", 47.240, 165.000], ["M7", 47.240, 185.000], ["M7", 58.040, 5.000], ["M7", 58.040, 25.000], ["M7", 58.040, 45.000], ["M7", 58.040, 65.000], ["M7", 58.040, 85.000], ["M7", 58.040, 105.000], ["M7", 58.040, 125.000], ["M7", 58.040, 145.000], ["M7", 58.040, 165.000], ["M7", 58.040, 185.000], ["M7", 68.840, 5.000], ["M7", 68.840, 25.000], ["M7", 68.840, 45.000], ["M7", 68.840, 65.000], ["M7", 68.840, 85.000], ["M7", 68.840, 105.000], ["M7", 68.840, 125.000], ["M7", 68.840, 145.000], ["M7", 68.840, 165.000], ["M7", 68.840, 185.000], ["M7", 79.640, 5.000], ["M7", 79.640, 25.000], ["M7", 79.640, 45.000], ["M7", 79.640, 65.000], ["M7", 79.640, 85.000], ["M7", 79.640, 105.000], ["M7", 79.640, 125.000], ["M7", 79.640, 145.000], ["M7", 79.640, 165.000], ["M7", 79.640, 185.000], ["M7", 90.440, 5.000], ["M7", 90.440, 25.000], ["M7", 90.440, 45.000], ["M7", 90.440, 65.000], ["M7", 90.440, 85.000], ["M7", 90.440, 105.000], ["M7", 90.440, 125.000], ["M7", 90.440, 145.000], ["M7", 90.440, 165.000], ["M7", 90.440, 185.000], ["M7", 101.240, 5.000], ["M7", 101.240, 25.000], ["M7", 101.240, 45.000], ["M7", 101.240, 65.000], ["M7", 101.240, 85.000], ["M7", 101.240, 105.000], ["M7", 101.240, 125.000], ["M7", 101.240, 145.000], ["M7", 101.240, 165.000], ["M7", 101.240, 185.000], ["M7", 112.040, 5.000], ["M7", 112.040, 25.000], ["M7", 112.040, 45.000], ["M7", 112.040, 65.000], ["M7", 112.040, 85.000], ["M7", 112.040, 105.000], ["M7", 112.040, 125.000], ["M7", 112.040, 145.000], ["M7", 112.040, 165.000], ["M7", 112.040, 185.000], ["M7", 122.840, 5.000], ["M7", 122.840, 25.000], ["M7", 122.840, 45.000], ["M7", 122.840, 65.000], ["M7", 122.840, 85.000], ["M7", 122.840, 105.000], ["M7", 133.640, 5.000], ["M7", 133.640, 25.000], ["M7", 133.640, 45.000], ["M7", 133.640, 65.000], ["M7", 133.640, 85.000], ["M7", 133.640, 105.000], ["M7", 144.440, 5.000], ["M7", 144.440, 25.000], ["M7", 144.440, 45.000], ["M7", 144.440, 65.000], ["M7", 144.440, 85.000], ["M7", 144.440, 105.000], ["M7", 155.240, 5.000], ["M7", 155.240, 25.000], ["M7", 155.240, 45.000], ["M7", 155.240, 65.000], ["M7", 155.240, 85.000], ["M7", 155.240, 105.000], ["M7", 166.040, 5.000], ["M7", 166.040, 25.000], ["M7", 166.040, 45.000], ["M7", 166.040, 65.000], ["M7", 166.040, 85.000], ["M7", 166.040, 105.000], ["M7", 176.840, 5.000], ["M7", 176.840, 25.000], ["M7", 176.840, 45.000], ["M7", 176.840, 65.000], ["M7", 176.840, 85.000], ["M7", 176.840, 105.000], ["M7", 187.640, 5.000], ["M7", 187.640, 25.000], ["M7", 187.640, 45.000], ["M7", 187.640, 65.000], ["M7", 187.640, 85.000], ["M7", 187.640, 105.000]]
