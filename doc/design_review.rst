@@ -14,7 +14,8 @@ come from runs of the bench beyond its listed seeds and at 1.000 ns, and from
 the B0 sign-off's open item, after release 1.0. DR-23 to DR-27 come from a
 review of the plan for the 1.0 GHz grade ``yelm_rpe_1g`` (Yelm-RPE
 specification, 1.0 GHz grade), and DR-28 and DR-29 from its release as a
-drop-in for A0.
+drop-in for A0. DR-30 comes from the late-acknowledgment run written for
+DR-24.
 
 Bench runs are named by their plusarg (``+test=NAME``). Layout runs are the
 first placement, the first full pass to GDS and sign-off, the floorplan
@@ -284,19 +285,23 @@ its sign-off).
        grade needed no new return stage: its first full pass met setup on the
        return path at SS (``runs/grade_first_pass.rst``), so its pipeline is
        that of A0 and B0 and the pipeline model's depth is unchanged.
-     - Duplicates in ``+test=acks``, ``+test=resets``, ``+test=ref_resets``,
-       ``+test=timeouts`` and every ``+test=random`` run under
-       ``+stepping=b0`` at 1.000 ns on the grade's RTL: over random seeds 1 to
-       50, 1,216 duplicates one cycle after the first copy, 355 two cycles
-       after and 8,835 three to 40 cycles after (counted in the bench's port
-       trace, ``+trace_from`` and ``+trace_to``, of those runs on the grade's
-       RTL as it stands at its freeze). An acknowledgment placed 4
-       cycles before to 4 cycles after its own timeout event in
-       ``+test=timeouts``. The Murphi pipeline model (``make model``). Not
-       covered: no run aims a duplicate at a gap of one or two cycles (the
-       back-to-back part of ``+test=acks`` gives none at 1.000 ns, since the
-       first copies go ahead), and no check fails when the timeout sweep
-       misses the meeting.
+     - ``+test=acks`` (listed on all three RTLs) sends 1,100 messages with a
+       copy exactly 1 cycle after the first and 1,100 with a copy exactly 2
+       cycles after it, measured at the port, from every bank and across the
+       wrap from entry 1,023 to 0. It fails below 100 at either gap, and
+       checks ``DROP_COUNT``, ``STATUS.DROP``, one count per message and no
+       completion while a later replica is open. ``+test=timeouts`` aims an
+       acknowledgment at -4 to +4 cycles from its own timeout event, measures
+       the offset from the ports, fails unless each offset is reached twice,
+       and reads the three counters after each message. The planted faults
+       ``copy_counted_again`` and ``event_decrements_twice`` fail the bench
+       check of the A0 and grade configurations (sign-off faults check).
+       Both runs pass at 1.111 and 1.000 ns on the A0, B0 and grade RTL
+       (``make regress``). The Murphi pipeline model (``make model``). Not
+       covered: the timeout meeting is judged from the ports, so an offset
+       rests on the bench's prediction of the event where the
+       acknowledgment wins; the prediction is checked on every message that
+       times out.
    * - DR-24
      - The interface lets a sub-acknowledgment arrive up to 580 us late, 512
        laps of 1,024 cycles at 1.111 ns. At 1.000 ns the lap wraps in 524 us,
@@ -306,12 +311,16 @@ its sign-off).
      - The grade's interface manual and integration notes (1.0 GHz grade)
        give 520 us as the latest delivery of a sub-acknowledgment and the
        shortest reuse time of a GENERATION value.
-     - The Yelm-RPE interface manual and integration notes, 1.0 GHz grade.
-       ``+test=acks +stepping=b0`` delivers 26 duplicates one lap late, after
-       their entry is reused, 2 of them from the same node (port trace at
-       1.000 ns). Not covered: no
-       run delivers a sub-acknowledgment more than 12.6 us late, so neither
-       the 520 us bound nor the alias after 512 laps is reached by the bench.
+     - ``+test=late_acks`` in ``make regress`` on the A0, B0 and grade RTL
+       at both periods keeps ``rep_valid`` high in every cycle and sends 48
+       copies at the bound (520.0 us at 1.000 ns, 580.0 us at 1.111 ns), 48
+       when their entry is live in a later lap just inside the bound (519.2
+       and 579.1 us), all dropped, and 48 when their entry is taken again in
+       the same lap (524.3 and 582.5 us), all counted against the new
+       message as predicted. The planted fault ``lap_unmatched`` fails it
+       (``make late-acks`` and ``make late-acks-1g``, sign-off faults
+       check). Not covered: the bound holds in these runs only because every
+       acknowledgment returns, see DR-30.
    * - DR-25
      - The plan's forward cut already exists in A0 (compare hit and entry are
        registered after way select), and the plan missed the configuration
@@ -332,10 +341,13 @@ its sign-off).
      - medium
      - The bench was locked after release 1.1, whose fixes made its runs pass
        at 1.000 ns on the A0 and B0 RTL (DR-20, DR-21).
-     - ``make regress`` on the A0, B0 and grade RTL: 672 of 672 runs. Still
-       thin: ``+test=timeouts`` takes 315,256 of its 320,000 watchdog cycles
-       at 1.000 ns, so a change that adds latency to the timeout path could
-       trip it.
+     - Every run's watchdog is now at least twice the most cycles it needs
+       over ``make regress`` (``+test=timeouts`` 1,000,000 against about
+       360,000 at 1.000 ns, ``+test=random`` 300,000, ``+test=late_acks``
+       1,400,000). ``scripts/watchdog_needs.py``, run by ``make regress``,
+       fails a run that needs more than half its watchdog, and
+       ``make regress-bad`` shows it failing on a run of 600,000 cycles
+       against 1,000,000.
    * - DR-27
      - A parameter in ``rtl/`` or an edit near the B0 patches' hunks changes
        A0's netlist names or stops the B0 patches applying, so B0 is no longer
@@ -344,10 +356,10 @@ its sign-off).
      - The grade's RTL is a copy of the B0 RTL with its own patches in
        ``rtl_1g/``. ``rtl/`` and ``eco/`` are unchanged, and the flow settings
        that only the grade sets leave A0 and B0 as they were.
-     - ``make check-rebuild`` compares the A0 and B0 synthesized netlists,
-       final netlists and final DEF with the digests of release 1.1, and
-       ``make check-rebuild-bad`` fails on a DEF with one changed character;
-       both are in ``make signoff``.
+     - ``make check-rebuild`` compares the synthesized netlists, final
+       netlists and final DEF of A0, B0 and the grade with the digests of
+       release 1.2, and ``make check-rebuild-bad`` fails on A0's and on the
+       grade's DEF with one changed character; both are in ``make signoff``.
    * - DR-28
      - A chip that placed A0 takes the grade in its place. A pin, blockage or
        size that drifts in the grade's abstract, or a pin whose direction
@@ -375,6 +387,24 @@ its sign-off).
        respin scripts' lists (27), and A0 and the grade use none.
        ``make spare-map-bad`` fails on a flop cut off its chain and on a
        missing cluster cell.
+
+   * - DR-30
+     - The interface manual bounds a late sub-acknowledgment at 580 us (520
+       us for the grade) because the lap wraps after 512 passes of at least
+       1,024 cycles, and the specification (Ring and lap) takes the head to
+       move at most one entry a cycle. The allocator passes a live head and
+       takes the entry after it in the same cycle, so each live entry passed
+       shortens a lap by one cycle. Messages that wait for their timeout are
+       passed on every lap, and a copy inside the bound can then meet its
+       entry in its own lap and be counted against a new message.
+     - high
+     - None in this release: the RTL is unchanged. The bound holds only while
+       no message stays live for a lap, which a lost sub-acknowledgment
+       breaks.
+     - Listed miss ``+test=late_acks +lose=10000`` in ``make regress`` on the
+       three RTLs at both periods: with one sub-acknowledgment in 10,000
+       lost, copies are counted 516.1 us after their header at 1.000 ns and
+       574.2 us after it at 1.111 ns. Open.
 
 The review also recomputed and found sound: the forward and return latencies
 of 9 and 5 cycles against 12 and 6, the lead of each tracker increment over

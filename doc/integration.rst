@@ -528,6 +528,29 @@ each spare flop with its clock leaf and its place in its scan chain. The
 grade has 84 clusters (1,176 cells, none used), against 94 in A0 and B0 (27
 cells used in B0). A metal-only change of the grade starts from its own map.
 
+Late sub-acknowledgments while messages wait for their timeout
+--------------------------------------------------------------
+
+The bounds of 580 us (A0 and B0) and 520 us (the grade) on a late
+sub-acknowledgment assume that each lap of the replica table ring takes
+1,024 cycles. The allocator passes a live entry and takes the entry after it
+in the same cycle, so every message that is still live when the head comes
+round shortens that lap by one cycle. A lost sub-acknowledgment keeps its
+message live until it times out, and the head passes it on every lap until
+then. 512 laps therefore take at least 512 x (1,024 - N) cycles, where N is
+the most messages that stay live for longer than a lap. With N = 100 that is
+473 us at 1.000 ns and 526 us at 1.111 ns.
+
+The late-acknowledgment run of the bench shows it (``+test=late_acks
++lose=10000``, a listed miss of ``make regress``): with one sub-acknowledgment
+in 10,000 lost and ``TIMEOUT`` at 200, a copy was counted against a new
+message in its entry 516.1 us after its header at 1.000 ns and 574.2 us after
+it at 1.111 ns. The RTL is unchanged in this release (Yelm-RPE design review,
+DR-30). Until it changes, a chip whose transport engine can deliver a copy
+close to the bound should hold it to 512 x (1,024 - N) cycles, with N taken
+from its loss rate and ``TIMEOUT``, or lower ``TIMEOUT`` so that fewer
+messages stay live for a lap.
+
 Estimates
 ---------
 

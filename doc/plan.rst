@@ -882,8 +882,8 @@ each. The grade's targets are ``make synth-1g``,
 ``make place-1g``, ``make gds-1g``, ``make early-1g``,
 ``make first-timing-1g``, ``make timing-groups-1g`` and ``make sim-1g``.
 ``make signoff`` builds and signs off A0, B0 and the grade, and its rebuild
-check (``scripts/release_digest.py``) compares A0 and B0 with the netlists and
-DEF of release 1.1.
+check (``scripts/release_digest.py``) compares all three with the netlists and
+DEF of release 1.2.
 
 The grade's RTL is frozen at commit 4dc40ac with S = 198.45 um and a
 die of 39,382 um2, and a later RTL change needs a reason from a report, a
