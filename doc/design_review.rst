@@ -371,7 +371,8 @@ its sign-off).
        the grade's abstract with A0's in full and the pins of the twelve
        timing models, and lists the largest arc differences for the chip.
      - ``make dropin-check`` in ``make handoff`` and ``make signoff``: equal
-       in sign-off run 10 (756 pins, 14 blockage shapes, 6 of 6 models).
+       in sign-off runs 10 and 11 (756 pins, 14 blockage shapes, 6 of 6
+       models).
        ``make dropin-check-bad`` fails on a pin moved by one M4 track, a
        dropped pin and a turned model pin.
    * - DR-29

@@ -453,7 +453,8 @@ that placed A0 therefore keeps the block's position, its pin access, its M8
 straps and the supply sources, and changes only what the table below lists.
 The clock figures come from ``make check-clock-tree`` and the hand-off
 constraints on the layouts of sign-off run 9, and the power and IR figures
-from that run; sign-off run 10 (release 1.2) gave every one of them again.
+from that run; sign-off runs 10 (release 1.2) and 11 (release 1.3) gave
+every one of them again.
 The mean arrivals are those written in the comments of the hand-off
 constraints, from the layout flow's timer; the sign-off command's port-skew check
 reads up to 0.6 ps more for ``clk`` and up to 1.4 ps more for ``ref_clk``,

@@ -294,3 +294,35 @@ counts global-route edges over the adjusted capacity.
      - as run 10
      - 0
      - 19,069 (A0, B0), 19,235 (grade)
+   * - clean checkout of dc30aa9 with the lock folder, ``make signoff``,
+       sign-off run 11, A0 and B0
+     - ``release_1.3.rst``
+     - GDS, full sign-off, PASS (29 and 29 checks); rebuild check of all
+       three equal to release 1.2; regression 678 passed, 6 listed misses
+       failing as listed
+     - 0 (worst +42.3)
+     - 0
+     - +2.9
+     - as run 8 (the same layouts)
+     - 0
+     - 19,069
+   * - the same run, the 1.0 GHz grade
+     - ``release_1.3.rst``
+     - GDS, full sign-off, PASS (29 checks, the faults check among them);
+       drop-in check equal to A0
+     - 0 (worst +26.8)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 19,235
+   * - release runs of dc30aa9, three configurations
+     - ``release_1.3.rst``
+     - release bars: A0 PASS (30 passed), B0 PASS (30 passed), grade PASS
+       (30 passed)
+     - 0 (worst +26.8 grade, +42.3 A0)
+     - 0
+     - +2.9 (A0, B0), +8.5 (grade)
+     - as run 11
+     - 0
+     - 19,069 (A0, B0), 19,235 (grade)

@@ -16,22 +16,22 @@ with its own spare cells.
 
 ## Targets and results
 
-The figures below come from sign-off run 10, `make signoff` on a clean
-checkout of commit bf94af6 (release 1.2), and from the project's own checks
-that the same command ran on those layouts (`runs/release_1.2.rst`). The B0
+The figures below come from sign-off run 11, `make signoff` on a clean
+checkout of commit dc30aa9 (release 1.3), and from the project's own checks
+that the same command ran on those layouts (`runs/release_1.3.rst`). The B0
 layout is built in the same run from the A0 database (`runs/b0_respin.rst`),
 and the grade's layout by its own flow (`runs/grade_first_pass.rst`); where
 the grade's limit differs from A0's it is given in its column. Every figure
-equals run 9's, and A0's and B0's netlists and DEF equal those of release
-1.1 byte for byte; only the check counts rose by one, since run 10's
-checkout had the lock folder beside it and run 9's had not.
+equals run 10's, and the netlists and DEF of A0, B0 and the grade equal
+those of release 1.2 byte for byte. A0 and the grade count one check more
+than in run 10, the faults check, which now has planted faults to catch.
 Setup is at SS (0.63 V, 100 C) and hold at FF, both with extracted parasitics
 and 5% OCV. Figures that involve the macros rest on their typical-only views
 and on the specification's macro power, so they are estimates.
 
-| target | limit | A0 (run 10) | B0 (run 10) | 1.0 GHz grade (run 10) |
+| target | limit | A0 (run 11) | B0 (run 11) | 1.0 GHz grade (run 11) |
 | --- | --- | --- | --- | --- |
-| verdict of the sign-off command | SIGNOFF PASS | PASS, 28 checks; release run PASS, 29 | PASS, 29 checks (frozen with its listed exception, see below); release run PASS, 30 | PASS, 28 checks; release run PASS, 29 |
+| verdict of the sign-off command | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 | PASS, 29 checks (frozen with its listed exception, see below); release run PASS, 30 | PASS, 29 checks; release run PASS, 30 |
 | setup, func, SS | 900 MHz (1.111 ns) | +42.3 ps | +42.4 ps | +26.8 ps at 1.0 GHz (1.000 ns) |
 | hold, FF, func and shift | 0 | +2.9 ps | +2.9 ps | +8.5 ps |
 | setup, shift (100 MHz), SS | 0 | +769.3 ps | +769.3 ps | +862.6 ps |
@@ -56,21 +56,30 @@ and on the specification's macro power, so they are estimates.
 | throughput | 1,000 headers and acknowledgments per 1,000 cycles | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| bench regression | every run passes | random and phase, seeds 1 to 50, and the 12 listed runs, at 1.111 and 1.000 ns: 224 of 224 | the same on the B0 RTL: 224 of 224 | the same on the grade's RTL: 224 of 224 |
+| bench regression | every run passes | random and phase, seeds 1 to 50, the 12 listed runs and the late-acknowledgment run, at 1.111 and 1.000 ns: 226 of 226, and the listed miss failing as listed at both periods | the same on the B0 RTL: 226 of 226, listed miss as listed | the same on the grade's RTL: 226 of 226, listed miss as listed |
+| planted faults of the acknowledgment match | each caught | 3 of 3 | none entered | 3 of 3 |
+| late sub-acknowledgment bound | 580 us (A0, B0), 520 us (grade) | held while every acknowledgment returns (copies dropped at 580.0 and 579.1 us, alias at 582.5 us); fails with losses, see Status | the same | held while every acknowledgment returns (520.0 and 519.2 us, alias at 524.3 us); fails with losses |
 
 ## Status
 
-Release 1.2 is commit bf94af6. The steppings A0 and B0 and the 1.0 GHz
-grade are signed off at the requirements' targets: in run 10 the command
-gave `SIGNOFF PASS yelm_rpe: 28 passed`, `SIGNOFF PASS yelm_rpe_b0: 29
-passed` and `SIGNOFF PASS yelm_rpe_1g: 28 passed`, the project's own checks
-of all three passed on the same layouts, the rebuild check found A0 and B0
-equal to release 1.1, and the many-seed regression passed all 672 runs. The
-release runs of the command on the three configurations came out as
-`SIGNOFF PASS yelm_rpe: 29 passed`, `SIGNOFF PASS yelm_rpe_b0: 30 passed`
-and `SIGNOFF PASS yelm_rpe_1g: 29 passed` (`runs/release_1.2.rst`, with the wall time of each step).
-The block is one flat level, so flat timing across a hierarchy does not
-arise.
+Release 1.3 is commit dc30aa9. The steppings A0 and B0 and the 1.0 GHz
+grade are signed off at the requirements' targets: in run 11 the command
+gave `SIGNOFF PASS yelm_rpe: 29 passed`, `SIGNOFF PASS yelm_rpe_b0: 29
+passed` and `SIGNOFF PASS yelm_rpe_1g: 29 passed`, the project's own checks
+of all three passed on the same layouts, the rebuild check found all three
+equal to release 1.2, and the many-seed regression passed 678 runs with its
+6 listed misses failing as listed. The release runs of the command on the
+three configurations came out as `SIGNOFF PASS yelm_rpe: 30 passed`,
+`SIGNOFF PASS yelm_rpe_b0: 30 passed` and `SIGNOFF PASS yelm_rpe_1g: 30
+passed` (`runs/release_1.3.rst`, with the wall time of each step). The block
+is one flat level, so flat timing across a hierarchy does not arise.
+
+Release 1.3 changed the bench and the project's checks only. The bench now
+sends duplicates exactly one and two cycles after the first copy, measures
+the meeting of an acknowledgment with its own timeout event at every offset
+from -4 to +4, and sends copies of acknowledgments at the late bound, just
+inside it and at the lap wrap (`tb/README.rst`). Each of these fails on a
+planted fault of the design in the sign-off's faults check.
 
 A0 is frozen at commit 234f3fd. `make gds` builds its database from the
 committed RTL, constraints and flow (`build/flow/final/yelm_rpe.odb`), and
@@ -93,13 +102,19 @@ fail on a bad case.
 
 Open, and not judged by any check, stated plainly:
 
-- The grade's bench gaps (`doc/design_review.rst`, DR-23 and DR-24): no
-  bench run delivers a sub-acknowledgment hundreds of microseconds late, so
-  the interface's 520 us bound and the lap alias after 524 us are covered by
-  the documents alone, and no run aims a duplicate at a gap of one or two
-  cycles, though the random runs make them.
-- `+test=timeouts` uses 315,256 of its 320,000 watchdog cycles at 1.000 ns
-  (DR-26), so a change that adds latency to the timeout path could trip it.
+- A design fault found by the late-acknowledgment run (`doc/design_review.rst`,
+  DR-30): the allocator passes a live entry and takes the next one in the
+  same cycle, so while messages wait for their timeout a lap takes fewer
+  than 1,024 cycles and the bounds of 580 us and 520 us on a late
+  sub-acknowledgment do not hold. With one sub-acknowledgment in 10,000 lost,
+  a copy was counted against a new message 516.1 us after its header at
+  1.000 ns and 574.2 us at 1.111 ns. The RTL is unchanged in this release,
+  `+test=late_acks +lose=10000` stays in `make regress` as a listed miss on
+  all three RTLs, and the integration notes give the bound a chip can rely
+  on meanwhile.
+- The timeout meeting is judged from the ports. Where the acknowledgment
+  wins, the event's cycle is the bench's prediction, checked on every
+  message that times out.
 - The kit has no antenna rules and no device-level LVS deck.
 - Macro timing, power and IR drop rest on the macros' typical-only views and
   the specification's macro power, and are estimates.
@@ -125,8 +140,8 @@ regression pass on its RTL.
 The grade's RTL is frozen at commit 4dc40ac: the B0 RTL with no patch of
 the grade's own (`rtl_1g/`), S = 198.45 um (A0's outline, 53.4% over the L at
 synthesis) and a die of 39,382 um2. A later RTL change needs a reason from a
-report, a review or a failing test. A0 and B0 are unchanged: `make signoff`
-checks that they rebuild to the netlists and DEF of release 1.1
+report, a review or a failing test. A0, B0 and the grade are unchanged: `make
+signoff` checks that they rebuild to the netlists and DEF of release 1.2
 (`make check-rebuild`).
 
 The grade is a drop-in for A0. `make handoff` builds its folder
@@ -141,8 +156,9 @@ delay, power, the timing models, and the 520 us bound. Every hand-off folder
 holds the layout's spare-cell map (`spare_map.json`, `make spare-map`), from
 which the grade's next metal-only change starts.
 
-Release 1.1 was commit 1496856 (`runs/release_1.1.rst`) and release 1.0 was
-commit d9e6825 (`runs/release_1.0.rst`). Release 1.1 fixed three findings of
+Release 1.2 was commit bf94af6 (`runs/release_1.2.rst`), release 1.1 was
+commit 1496856 (`runs/release_1.1.rst`) and release 1.0 was commit d9e6825
+(`runs/release_1.0.rst`). Release 1.1 fixed three findings of
 release 1.0 (`doc/design_review.rst`, DR-20 to DR-22), all faults of the
 testbench, not of the RTL.
 
@@ -164,7 +180,8 @@ needs and is not part of the repository.
 | `constraints/` | the SDC for the func and shift modes, of A0 and B0 and of the 1.0 GHz grade |
 | `flow/`, `scripts/` | the layout scripts (floorplan, grid, placement, scan, spares, clock tree, routing, ECO, hand-off views) and the project's own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | the sign-off configurations of A0, B0 and the 1.0 GHz grade, the digests of release 1.1 and the locked limits (of the 900 MHz block and of the 1.0 GHz grade) |
+| `signoff/` | the sign-off configurations of A0, B0 and the 1.0 GHz grade, the digests of releases 1.1 and 1.2 and the locked limits (of the 900 MHz block and of the 1.0 GHz grade) |
+| `tests/` | the bad cases of the project's checks and the planted faults of the sign-off configurations |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Use
@@ -177,7 +194,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | --- | --- |
 | `bash .ci/run` | the landing checks: reference model, sign-off of lock, design, bench, coverage and mutants, the flow through placement, equivalence of the placed netlist, early sign-off, the floorplan check and the many-seed regression |
 | `make sim`, `make sim-b0` | every testbench run in Verilator, on the A0 and on the B0 RTL |
-| `make regress` | random and phase runs over 50 seeds and every listed run, on the A0, B0 and grade RTLs at 1.111 and 1.000 ns |
+| `make regress` | random and phase runs over 50 seeds, every listed run and the late-acknowledgment run, on the A0, B0 and grade RTLs at 1.111 and 1.000 ns, the listed misses, and each run's cycles against its watchdog |
+| `make late-acks`, `make late-acks-1g` | the late-acknowledgment run alone at 1.000 ns, on the A0 and on the grade's RTL |
 | `make model` | the Murphi models (needs the Debian package rumur; outside CI) |
 | `make gds` | the A0 flow to a routed, filled GDS |
 | `make b0-layout` | the two respin stages on the routed A0 database and the B0 GDS |
