@@ -33,3 +33,33 @@ define b0_equivalence_check
 	    echo "$$step: $$(tail -1 $$folder/$$step/eqcheck.log)"; \
 	done
 endef
+
+# synthesis of the stepping B1 RTL, for mk/b1.mk
+B1_SYNTHESIZE = gatesyn --run-record $(B1_DIR)/logs/synth.record.json tools/synth.tcl
+
+# Equivalence of a later respin's layout netlist with its RTL, in the two proofs
+# of b0_equivalence_check:
+# $(call respin_equivalence_check,FOLDER,RTL_FILES,SYNTHESIZED_NETLIST,STAGES,LAYOUT_NETLIST)
+define respin_equivalence_check
+	@set -e; mkdir -p $(1); folder=$$(realpath $(1))/equiv; rm -rf $$folder; \
+	mkdir -p $$folder/rtl/in $$folder/layout/in $(1)/logs; \
+	gatesyn ref --top $(TOP) $(addprefix -G ,$(PARAMETERS)) \
+	    --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	    $(foreach macro,$(MACROS),--lib $(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
+	    --remove-port scan_out --findings $$folder/rtl/in/findings.txt \
+	    -o $$folder/rtl/in/reference.v $(2) > $(1)/logs/reference.log 2>&1; \
+	$(PYTHON) tools/drop_port.py $(3) scan_out $$folder/rtl/in/candidate.v; \
+	cp -r $(4) $$folder/rtl/in/stages; \
+	libraries=$$(printf "'%s', " $(EQUIV_LIBRARIES)); \
+	sed -e "s|@LIBRARIES@|$${libraries%, }|" -e "s|@THREADS@|$(THREADS)|" tools/equivalence_job.yaml > $$folder/rtl/job.yaml; \
+	cp $$folder/rtl/in/candidate.v $$folder/layout/in/golden.v; \
+	$(PYTHON) tools/drop_port.py $(5) scan_out $$folder/layout/in/candidate.v; \
+	sed -e "s|\['in/reference.v', 'in/reference.v.boxes'\]|'in/golden.v'|" \
+	    -e "s|\['in/candidate.v', 'in/reference.v.boxes'\]|'in/candidate.v'|" \
+	    -e "s|^coarse_cells: true|coarse_cells: false|" -e "/^hints:/d" $$folder/rtl/job.yaml > $$folder/layout/job.yaml; \
+	grep -q "'in/golden.v'" $$folder/layout/job.yaml || { echo "respin equivalence: the job template changed"; exit 1; }; \
+	for step in rtl layout; do \
+	    (cd $$folder/$$step && eqcheck --config job.yaml > eqcheck.log 2>&1) || { tail -5 $$folder/$$step/eqcheck.log; exit 1; }; \
+	    echo "$$step: $$(tail -1 $$folder/$$step/eqcheck.log)"; \
+	done
+endef
