@@ -56,3 +56,53 @@ joins, moves its used inputs off the cluster's tie net, and routes the changed
 nets on M2 to M7 with the fill in place. It adds, removes, resizes and moves
 no cell, and writes the spares that it took beside its database, which
 ``make check-spares`` reads.
+
+Stepping B1 and grade B1
+========================
+
+Stepping B1 is stepping B0 with the allocator fix of the interface manual
+(Stepping B1), and grade B1 is the grade with the same fix. Both take their
+RTL from ``allocator_step.patch``, which ``make b1-rtl`` applies to a copy of
+the B0 RTL in ``build/b1/rtl/``, and which the grade's RTL shares, since it is
+the B0 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - patch
+     - files
+     - change
+   * - ``allocator_step.patch``
+     - ``rpe_replica_table.sv``
+     - The head offers only itself. ``table_alloc_ready`` is low while the
+       head is live, and the head steps one entry on a take or a live head,
+       so it moves at most one entry a cycle. ``second_live`` is gone, and
+       the index registers two and three ahead stay.
+
+The layouts change wiring alone. The pins to move are listed in a table for
+each netlist, with the tree of ``head_live`` or ``second_live`` that each pin
+leaves and the net that it joins, and ``allocator_rewire.tcl`` checks every
+row before it moves any pin, then routes the changed nets on M2 to M7 with the
+fill in place:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - script
+     - table
+     - change
+   * - ``respin_b1.tcl``, on B0's final database
+     - ``allocator_b0.tcl``
+     - 24 pins: 3 in the ready and step logic, 20 of the ten message ID
+       multiplexers and 1 of the lap carry; no spare cell
+   * - ``respin_1g_b1.tcl``, on the grade's final database
+     - ``allocator_1g.tcl``
+     - 24 pins in the same roles; no spare cell
+
+``make b1-layout`` and ``make 1g-b1-layout`` run them into ``build/b1/flow/``
+and ``build/1g_b1/flow/``. Each writes the nets that it changed and an empty
+list of spares beside its database, for the frozen check's exception and for
+``make check-spares``. ``make b1-room`` reports the slack through the cells to
+be rewired, on both start databases.
