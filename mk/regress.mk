@@ -1,8 +1,10 @@
-# Many-seed regression: the random and phase runs on the A0 RTL, the B0 RTL and
-# the RTL of speed grade yelm_rpe_1g, over REGRESS_SEEDS at each period of
-# REGRESS_PERIODS, every run that design.json (A0 RTL), design_b0.json (B0 RTL)
-# and design_1g.json (the grade's RTL) list, and the late-acknowledgment run, which
-# is too long for the sign-off's list, at the same periods.
+# Many-seed regression: the random and phase runs on the A0 RTL, the B0 RTL, the
+# RTL of speed grade yelm_rpe_1g and the B1 RTL, over REGRESS_SEEDS at each period
+# of REGRESS_PERIODS, every run that design.json (A0 RTL), design_b0.json (B0 RTL),
+# design_1g.json (the grade's RTL) and design_b1.json (B1 RTL) list, and the
+# late-acknowledgment runs, which are too long for the sign-off's list, at the same
+# periods. The grade B1 is the B1 RTL at 1.000 ns, and design_1g_b1.json lists the
+# runs of design_b1.json.
 # On the B0 RTL and the grade's RTL the bench runs as +stepping=b0, which fills every
 # entry with the epoch that EPOCH holds unless a case means to miss; the A0 bench
 # fills entries with other epochs, so sim-b0-mismatch shows it failing on the B0 RTL.
@@ -17,7 +19,15 @@ REGRESS_RUNS = \
     --random b0:random:$(REGRESS_SEEDS):+stepping=b0 --random b0:phase:$(REGRESS_SEEDS):+stepping=b0 \
     --random 1g:random:$(REGRESS_SEEDS):+stepping=b0 --random 1g:phase:$(REGRESS_SEEDS):+stepping=b0 \
     --listed a0:design.json --listed b0:design_b0.json --listed 1g:design_1g.json \
-    --random a0:late_acks:1 --random b0:late_acks:1:+stepping=b0 --random 1g:late_acks:1:+stepping=b0
+    --random a0:late_acks:1 --random b0:late_acks:1:+stepping=b0 --random 1g:late_acks:1:+stepping=b0 \
+    --random b1:random:$(REGRESS_SEEDS):+stepping=b1 --random b1:phase:$(REGRESS_SEEDS):+stepping=b1 \
+    --listed b1:design_b1.json $(foreach run,$(REGRESS_B1_LATE),--random b1:late_acks:1:$(run))
+
+# On B1 the late run also runs with acknowledgments lost: one in 10,000, one in 1,500
+# at the largest TIMEOUT (the most that leaves the join tracker write tags, derived in
+# the B1 bench record), and every acknowledgment of three writes of 99 messages, which
+# holds 297 entries live across the laps of the late copies.
+REGRESS_B1_LATE = +stepping=b1 +stepping=b1,+lose=10000 +stepping=b1,+lose=1500,+timeout=240 +stepping=b1,+hold=3
 
 # Listed misses: the late-acknowledgment run with one acknowledgment in 10,000 lost. The
 # head passes the lost messages' live entries two a cycle, so 512 laps take less than
@@ -26,10 +36,11 @@ REGRESS_MISSES = \
     --miss a0:late_acks:1:+lose=10000 --miss b0:late_acks:1:+stepping=b0,+lose=10000 \
     --miss 1g:late_acks:1:+stepping=b0,+lose=10000 --miss-says 'inside the bound'
 
-.PHONY: regress regress-bad late-acks late-acks-1g
+.PHONY: regress regress-bad late-acks late-acks-1g late-acks-b1 late-acks-1g-b1
 
-regress: sim-build sim-b0-build sim-1g-build
+regress: sim-build sim-b0-build sim-1g-build sim-b1-build
 	$(PYTHON) scripts/regress.py --binary a0=$(SIM_BINARY) --binary b0=$(SIM_B0_BINARY) --binary 1g=$(SIM_1G_BINARY) \
+	    --binary b1=$(SIM_B1_BINARY) \
 	    $(REGRESS_RUNS) $(REGRESS_MISSES) --first late_acks --first timeouts \
 	    --periods $(REGRESS_PERIODS) --jobs $(REGRESS_JOBS) --out $(REGRESS_DIR) > $(REGRESS_DIR).log 2>&1; \
 	    status=$$?; grep -E ' FAIL |^regression:|^regress:' $(REGRESS_DIR).log | tail -40; \
@@ -71,3 +82,15 @@ late-acks-1g: sim-1g-build
 	@$(PYTHON) scripts/regress.py --binary 1g=$(SIM_1G_BINARY) --random 1g:late_acks:1:+stepping=b0 \
 	    --periods 1.000 --jobs 1 --out $(REGRESS_DIR)_late_acks_1g > $(REGRESS_DIR)_late_acks_1g.log 2>&1; \
 	    status=$$?; tail -1 $(REGRESS_DIR)_late_acks_1g.log; exit $$status
+
+# the late run with one acknowledgment in 10,000 lost, alone on the B1 RTL at 1.111 ns
+# and, as the grade B1, at 1.000 ns
+late-acks-b1: sim-b1-build
+	@$(PYTHON) scripts/regress.py --binary b1=$(SIM_B1_BINARY) --random b1:late_acks:1:+stepping=b1,+lose=10000 \
+	    --periods 1.111 --jobs 1 --out $(REGRESS_DIR)_late_acks_b1 > $(REGRESS_DIR)_late_acks_b1.log 2>&1; \
+	    status=$$?; tail -1 $(REGRESS_DIR)_late_acks_b1.log; exit $$status
+
+late-acks-1g-b1: sim-b1-build
+	@$(PYTHON) scripts/regress.py --binary b1=$(SIM_B1_BINARY) --random b1:late_acks:1:+stepping=b1,+lose=10000 \
+	    --periods 1.000 --jobs 1 --out $(REGRESS_DIR)_late_acks_1g_b1 > $(REGRESS_DIR)_late_acks_1g_b1.log 2>&1; \
+	    status=$$?; tail -1 $(REGRESS_DIR)_late_acks_1g_b1.log; exit $$status

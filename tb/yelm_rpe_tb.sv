@@ -8,6 +8,8 @@ module yelm_rpe_tb;
   localparam int EXTENTS = 33;
   localparam int MESSAGES = 99;
   localparam int RING = 1024;
+  localparam int WRITE_TAGS = 208;
+  localparam int HOLD_FIRST_CHUNK = 16;
   localparam int HISTORY = 16;
   localparam int CHOICES = 8;
   localparam int FILL_LATENCY = 24;
@@ -132,6 +134,7 @@ module yelm_rpe_tb;
   longint      timeout_cycle = 0;
   logic [31:0] epoch_word = '0;
   bit          stepping_b0 = 1'b0;
+  bit          stepping_b1 = 1'b0;
   int          epoch_mix = 0;
   logic [7:0]  epoch_value [$];
   longint      epoch_written [$];
@@ -232,6 +235,12 @@ module yelm_rpe_tb;
   int          ring_previous = RING - 1;
   logic [8:0]  lap_previous = 9'd511;
   longint      ring_previous_accept = 0;
+  // live entries that the allocator passed before the last header
+  int          ring_skipped = 0;
+  int          ring_skipped_new_lap = 0;
+  bit          ring_wrapped = 1'b0;
+  logic [8:0]  entry_passed_lap [RING];
+  longint      entry_passed_cycle [RING];
 
   // sequence numbers and credits
   logic [63:0] sequence_next [128];
@@ -366,6 +375,39 @@ module yelm_rpe_tb;
   longint      lap_first_cycle = -1;
   int          laps_seen = 0;
   longint      laps_cycles = 0;
+  bit          copies_sent_passed [logic [127:0]];
+  int          copies_kept_live [3];
+  real         alias_age_min = 0.0;
+  real         alias_age_max = 0.0;
+  int          late_hold_writes = 0;
+  bit          hold_cookie [logic [47:0]];
+  bit          write_lost [SLOTS];
+  int          lost_writes_open = 0;
+  bit          hold_sent = 1'b0;
+
+  // header cycles lost to live entries, measured while headers wait
+  bit          late_measure = 1'b0;
+  longint      late_last_header = -1;
+  longint      late_headers = 0;
+  longint      late_cycles = 0;
+  longint      late_passes = 0;
+  longint      late_idle = 0;
+  longint      late_free = 0;
+  longint      late_other = 0;
+  longint      lap_start = -1;
+  longint      lap_headers = 0;
+  longint      lap_passes = 0;
+  int          laps_measured = 0;
+  longint      lap_shortest = 0;
+  longint      lap_longest = 0;
+  int          laps_held = 0;
+  longint      held_live_min = 0;
+  longint      held_live_max = 0;
+  real         held_rate_worst = 0.0;
+  real         held_rate_measured = 0.0;
+  real         held_rate_expected = 0.0;
+  longint      tags_in_use_most = 0;
+  int          tags_lost_at_most = 0;
 
   // port drivers
   logic [127:0] desc_queue [$];
@@ -900,9 +942,14 @@ module yelm_rpe_tb;
       logic [8:0] lap_expected;
       id = int'(h.msg_id);
       skipped = (id - ring_previous - 1 + 2 * RING) % RING;
+      ring_skipped = skipped;
+      ring_wrapped = id <= ring_previous;
+      ring_skipped_new_lap = ring_wrapped ? id : 0;
       for (int j = 1; j <= skipped; j++) begin
         int e;
         e = (ring_previous + j) % RING;
+        entry_passed_lap[e] = ring_previous + j >= RING ? lap_previous + 9'd1 : lap_previous;
+        entry_passed_cycle[e] = cycle;
         if (!entry_live[e] && entry_freed[e] + 4 < ring_previous_accept) begin
           fail($sformatf("allocator skipped free entry %0d (freed at cycle %0d) before entry %0d", e, entry_freed[e], id));
           break;
@@ -1158,6 +1205,10 @@ module yelm_rpe_tb;
       end
       write_done[slot] = 1'b1;
       write_done_miss[slot] = c.miss;
+      if (write_lost[slot]) begin
+        write_lost[slot] = 1'b0;
+        lost_writes_open--;
+      end
       cookies_done[c.cookie] = int'(cycle);
       cookies_timeout[c.cookie] = c.timeout;
       try_finalize(slot);
@@ -1773,10 +1824,21 @@ module yelm_rpe_tb;
     // bound, sent when the entry is taken in the last lap before the bound, and sent
     // when the entry is taken again in the same lap. In the last two cases the new
     // message's own acknowledgment is held back behind the copy, 400 cycles or, at
-    // the lap wrap, until the new message's write has completed.
+    // the lap wrap, until the new message's write has completed. Under B1 a copy whose
+    // entry is passed in that lap, live with a lost message, is sent as it is passed
+    // and must be dropped.
     function bit late_header(header_t h, int slot, logic [127:0] ack);
+      bit lost;
+      bit held;
       late_seen++;
-      if (late_lose_every > 0 && late_seen % late_lose_every == 0) return 1'b1;
+      late_account(h);
+      lost = late_lose_every > 0 && late_seen % late_lose_every == 0;
+      if (slot >= 0 && hold_cookie.exists(write_desc[slot].cookie)) lost = 1'b1;
+      if (lost && slot >= 0 && !write_lost[slot]) begin
+        write_lost[slot] = 1'b1;
+        lost_writes_open++;
+      end
+      if (lost && !stepping_b1) return 1'b1;
       if (late_seen == 1) late_lap = h.lap;
       if (h.lap != late_lap) begin
         late_lap = h.lap;
@@ -1786,34 +1848,97 @@ module yelm_rpe_tb;
           laps_cycles = cycle - lap_first_cycle;
         end
       end
-      if (copies_left > 0 && late_seen % 7 == 0) begin
+      if (!lost && copies_left > 0 && late_seen % 7 == 0) begin
         copies_data.push_back(ack);
         copies_id.push_back(int'(h.msg_id));
         copies_left_at.push_back(cycle);
         copies_group.push_back(copies_left % 3);
         copies_left--;
       end
+      held = 1'b0;
       for (int i = 0; i < copies_data.size(); i++) begin
         ack_t copy;
-        if (copies_id[i] != int'(h.msg_id) || copies_group[i] == 0) continue;
+        bit passed;
+        if (copies_group[i] == 0) continue;
+        passed = stepping_b1 && copies_id[i] != int'(h.msg_id) && entry_passed_cycle[copies_id[i]] == cycle;
+        if (copies_id[i] != int'(h.msg_id) && !passed) continue;
         copy = ack_t'(copies_data[i]);
         if (copies_group[i] == 1 && (cycle < copies_left_at[i] + late_bound_cycles - 1100 ||
                                      cycle > copies_left_at[i] + late_bound_cycles)) continue;
-        if (copies_group[i] == 2 && (copy.lap != h.lap || cycle < copies_left_at[i] + RING)) continue;
-        send_copy(i);
-        real_held_data.push_back(ack);
-        real_held_when.push_back(cycle + (copies_group[i] == 2 ? 1000 : 400));
-        real_held_cookie.push_back(slot >= 0 ? write_desc[slot].cookie : 48'd0);
-        real_held_check.push_back(copies_group[i] == 2 && slot >= 0);
+        if (copies_group[i] == 2 && ((passed ? entry_passed_lap[copies_id[i]] : h.lap) != copy.lap ||
+                                     cycle < copies_left_at[i] + RING)) continue;
+        send_copy(i, passed);
+        if (!passed && !lost) begin
+          real_held_data.push_back(ack);
+          real_held_when.push_back(cycle + (copies_group[i] == 2 ? 1000 : 400));
+          real_held_cookie.push_back(slot >= 0 ? write_desc[slot].cookie : 48'd0);
+          real_held_check.push_back(copies_group[i] == 2 && slot >= 0);
+          held = 1'b1;
+        end
         copies_delete(i);
-        return 1'b1;
+        i--;
       end
-      return 1'b0;
+      return lost || held;
     endfunction
 
-    function void send_copy(int i);
+    // Each live entry passed costs one header cycle while headers wait. A lap starts
+    // when the head is at entry 0, which is the first header of the lap less its
+    // entry, since the entries before it were passed one a cycle.
+    function void late_account(header_t h);
+      longint idle;
+      longint lap_cycles;
+      real measured;
+      real expected;
+      if (!late_measure) return;
+      if (late_last_header < 0) begin
+        late_last_header = cycle;
+        return;
+      end
+      idle = cycle - late_last_header - 1;
+      late_last_header = cycle;
+      late_headers++;
+      late_cycles += idle + 1;
+      late_passes += ring_skipped;
+      late_idle += idle;
+      if (stepping_b1 && idle != ring_skipped && late_free + late_other == 0)
+        fail($sformatf("header of entry %0d %0d cycles after the one before, with %0d live entries passed between them",
+                       h.msg_id, idle + 1, ring_skipped));
+      if (idle < ring_skipped) late_free += ring_skipped - idle;
+      else late_other += idle - ring_skipped;
+      if (!ring_wrapped) begin
+        lap_passes += ring_skipped;
+        lap_headers++;
+        return;
+      end
+      lap_passes += ring_skipped - ring_skipped_new_lap;
+      if (lap_start >= 0) begin
+        lap_cycles = cycle - longint'(h.msg_id) - lap_start;
+        laps_measured++;
+        if (stepping_b1 && lap_cycles < RING && (laps_measured == 1 || lap_cycles < lap_shortest))
+          fail($sformatf("lap %0d took %0d cycles, under %0d", h.lap - 9'd1, lap_cycles, RING));
+        if (laps_measured == 1 || lap_cycles < lap_shortest) lap_shortest = lap_cycles;
+        if (lap_cycles > lap_longest) lap_longest = lap_cycles;
+        if (lap_passes >= 200) begin
+          measured = 1000.0 * real'(lap_headers) / real'(lap_cycles);
+          expected = 1000.0 * real'(RING - lap_passes) / real'(RING);
+          if (laps_held == 0 || lap_passes < held_live_min) held_live_min = lap_passes;
+          if (lap_passes > held_live_max) held_live_max = lap_passes;
+          if (measured - expected > held_rate_worst || expected - measured > held_rate_worst)
+            held_rate_worst = measured > expected ? measured - expected : expected - measured;
+          held_rate_measured += measured;
+          held_rate_expected += expected;
+          laps_held++;
+        end
+      end
+      lap_start = cycle - longint'(h.msg_id);
+      lap_passes = ring_skipped_new_lap;
+      lap_headers = 1;
+    endfunction
+
+    function void send_copy(int i, bit passed = 1'b0);
       copies_sent_group[copies_data[i]] = copies_group[i];
       copies_sent_left[copies_data[i]] = copies_left_at[i];
+      copies_sent_passed[copies_data[i]] = passed;
       direct_data.push_back(copies_data[i]);
       direct_when.push_back(0);
     endfunction
@@ -1828,7 +1953,7 @@ module yelm_rpe_tb;
     // the first group at the bound, and the held acknowledgments when due
     function void late_step();
       for (int i = 0; i < copies_data.size(); i++) begin
-        if (copies_group[i] == 1 && cycle > copies_left_at[i] + late_bound_cycles)
+        if (copies_group[i] == 1 && cycle >= copies_left_at[i] + late_bound_cycles)
           fail($sformatf("bench: entry %0d not taken in the last lap before the bound", copies_id[i]));
         if (copies_group[i] < 2 && cycle >= copies_left_at[i] + late_bound_cycles) begin
           send_copy(i);
@@ -1852,27 +1977,61 @@ module yelm_rpe_tb;
       end
     endfunction
 
+    // hold writes, measurement window and write tags in use, once a cycle
+    function void late_watch(longint start);
+      longint in_use;
+      if (!late_measure && cycle >= start + 2 * RING) begin
+        late_measure = 1'b1;
+        late_last_header = -1;
+        lap_start = -1;
+      end
+      if (late_hold_writes > 0 && !hold_sent && cycle >= start + late_bound_cycles - 6 * RING) begin
+        for (int w = 0; w < late_hold_writes; w++) begin
+          descriptor_t d;
+          d = new_write(12'd1, 0, 40'(HOLD_FIRST_CHUNK * 2048 + 2047), 65536);
+          hold_cookie[d.cookie] = 1'b1;
+          send_now(d);
+        end
+        hold_sent = 1'b1;
+      end
+      in_use = descriptors_accepted - completions_seen;
+      if (in_use > tags_in_use_most) begin
+        tags_in_use_most = in_use;
+        tags_lost_at_most = lost_writes_open;
+      end
+    endfunction
+
     // the prediction for a copy as it is accepted
     function void judge_late_copy(logic [127:0] data);
       ack_t a;
       int group;
       int id;
       bit counted;
+      bit passed;
       real age;
       longint left;
       a = ack_t'(data);
       id = int'(a.msg_id);
       group = copies_sent_group[data];
       left = copies_sent_left[data];
+      passed = copies_sent_passed[data];
       age = real'(cycle - left) / cycles_per_us;
       copies_sent_group.delete(data);
       copies_sent_left.delete(data);
+      copies_sent_passed.delete(data);
       counted = ack_intact(data) && a.generation == generation && entry_live[id] && entry_lap[id] == a.lap &&
                 entry_node[id] == a.node;
       if (copies_delivered[group] == 0 || age < copies_age_min[group]) copies_age_min[group] = age;
       if (copies_delivered[group] == 0 || age > copies_age_max[group]) copies_age_max[group] = age;
       copies_delivered[group]++;
       if (counted) copies_counted[group]++;
+      if (passed) begin
+        copies_kept_live[group]++;
+        if (counted)
+          fail($sformatf("copy for entry %0d lap %0d counted %0.1f us after its header, while its entry is held by a lost message",
+                         id, a.lap, age));
+        return;
+      end
       if (group < 2 && counted)
         fail($sformatf("copy for entry %0d lap %0d meets its entry live in the same lap %0.1f us after its header",
                        id, a.lap, age));
@@ -1882,6 +2041,13 @@ module yelm_rpe_tb;
       if (group == 2 && counted && cycle <= left + late_bound_cycles)
         fail($sformatf("copy for entry %0d lap %0d counted against a new message %0.1f us after its header, inside the bound",
                        id, a.lap, age));
+      if (group == 2 && counted) begin
+        if (copies_counted[2] == 1 || age < alias_age_min) alias_age_min = age;
+        if (age > alias_age_max) alias_age_max = age;
+        if (stepping_b1 && cycle - left < longint'(512 * RING))
+          fail($sformatf("copy for entry %0d lap %0d counted against a new message %0d cycles after its header, under 512 laps of 1,024 cycles",
+                         id, a.lap, cycle - left));
+      end
     endfunction
 
     function logic [127:0] stray_ack();
@@ -3333,7 +3499,13 @@ module yelm_rpe_tb;
     task run_late_acks();
       longint start;
       real bound_us;
-      power_up(200, 64);
+      int timeout;
+      real live_average;
+      real rate_measured;
+      real rate_expected;
+      timeout = 200;
+      void'($value$plusargs("timeout=%d", timeout));
+      power_up(timeout, 64);
 
       // three replicas on one node, so an entry taken 512 laps later has the copy's node
       for (int volume = 1; volume <= 4; volume++)
@@ -3345,6 +3517,14 @@ module yelm_rpe_tb;
           entry.node2 = 7'd5;
           fill(map_key(12'(volume), 29'(chunk)), volume - 1, 1'b1, entry);
         end
+
+      // +hold=N sends N writes of 33 extents, 99 messages each, six laps before the
+      // bound and loses all their acknowledgments, so their entries stay live across the
+      // laps of the copies while the writes hold only N tags
+      void'($value$plusargs("hold=%d", late_hold_writes));
+      if (late_hold_writes > 0)
+        for (int chunk = HOLD_FIRST_CHUNK; chunk < HOLD_FIRST_CHUNK + 33; chunk++)
+          fill(map_key(12'd1, 29'(chunk)), 0, 1'b1, random_entry(3));
       wait_quiet();
 
       bound_us = clk_period < 1.05 ? 520.0 : 580.0;
@@ -3363,12 +3543,21 @@ module yelm_rpe_tb;
       while (copies_left > 0 || copies_data.size() > 0 || real_held_data.size() > 0) begin
         late_step();
         step(1);
+        late_watch(start);
         if (cycle > start + late_bound_cycles + us_cycles(80.0)) begin
           fail($sformatf("late copies: %0d not sent, %0d acknowledgments still held", copies_data.size(), real_held_data.size()));
           break;
         end
       end
+      late_measure = 1'b0;
       feeding = 1'b0;
+
+      // A TIMEOUT of 1 expires the lost messages at their next check, so that the run
+      // does not wait up to 240 us for them.
+      if (late_lose_every > 0 || late_hold_writes > 0) begin
+        step(100);
+        reg_write(REG_TIMEOUT, 32'd1);
+      end
       wait_quiet();
       late_run = 1'b0;
 
@@ -3378,15 +3567,48 @@ module yelm_rpe_tb;
                copies_delivered[1], copies_age_min[1], copies_age_max[1], copies_counted[1]);
       $display("late copies sent when the entry was taken again in the same lap: %0d, %0.1f to %0.1f us after their header, %0d counted",
                copies_delivered[2], copies_age_min[2], copies_age_max[2], copies_counted[2]);
+      $display("late copies sent as their entry was passed live with a lost message: %0d in the last lap before the bound, %0d at the lap wrap",
+               copies_kept_live[1], copies_kept_live[2]);
+      $display("lap wrap: %0d copies counted against a new message %0.1f to %0.1f us after their header, 512 laps of 1,024 cycles %0.1f us",
+               copies_counted[2], alias_age_min, alias_age_max, 512.0 * real'(RING) / cycles_per_us);
       if (laps_seen > 0)
         $display("ring: %0d laps in %0d cycles, %0.1f cycles a lap, 512 laps in %0.1f us",
                  laps_seen, laps_cycles, real'(laps_cycles) / real'(laps_seen),
                  512.0 * real'(laps_cycles) / real'(laps_seen) / cycles_per_us);
+      $display("ring: shortest lap %0d cycles, longest %0d, over %0d laps measured while headers waited",
+               lap_shortest, lap_longest, laps_measured);
+      live_average = late_headers + late_passes > 0 ? real'(RING) * real'(late_passes) / real'(late_headers + late_passes) : 0.0;
+      rate_measured = late_cycles > 0 ? 1000.0 * real'(late_headers) / real'(late_cycles) : 0.0;
+      rate_expected = 1000.0 * (real'(RING) - live_average) / real'(RING);
+      $display("allocator: %0d live entries passed, %0d header cycles lost, %0d entries passed at no header cycle, %0d cycles lost with no entry passed",
+               late_passes, late_idle, late_free, late_other);
+      $display("headers per 1,000 cycles: %0.2f over %0d cycles, (1,024 - N) / 1,024 gives %0.2f for N = %0.2f live",
+               rate_measured, late_cycles, rate_expected, live_average);
+      if (laps_held > 0)
+        $display("laps with at least 200 entries live: %0d, N = %0d to %0d, headers per 1,000 cycles %0.2f, (1,024 - N) / 1,024 gives %0.2f, worst lap %0.2f apart",
+                 laps_held, held_live_min, held_live_max, held_rate_measured / real'(laps_held),
+                 held_rate_expected / real'(laps_held), held_rate_worst);
+      $display("write tags: at most %0d of %0d in use, %0d of them by writes waiting for a lost acknowledgment",
+               tags_in_use_most, WRITE_TAGS, tags_lost_at_most);
+
       for (int group = 0; group < 3; group++)
         if (copies_delivered[group] != 48)
           fail($sformatf("late copies: %0d of group %0d accepted, expected 48", copies_delivered[group], group));
-      if (copies_counted[0] + copies_counted[1] != 0 || copies_counted[2] != 48)
+      if (copies_counted[0] + copies_counted[1] != 0 || copies_counted[2] != 48 - copies_kept_live[2])
         fail("late copies: counted other than at the lap wrap");
+      if (tags_in_use_most >= WRITE_TAGS)
+        fail($sformatf("write tags ran out (%0d in use), so the run measured the join tracker and not the allocator", tags_in_use_most));
+      if (stepping_b1) begin
+        if (laps_measured < 3) fail($sformatf("bench: %0d laps measured", laps_measured));
+        if (late_free > 0) fail($sformatf("%0d live entries passed at no header cycle while headers waited", late_free));
+        if (late_other > 0) fail($sformatf("%0d header cycles lost while no live entry was passed", late_other));
+        if (rate_measured < rate_expected - 0.05 || rate_measured > rate_expected + 0.05)
+          fail($sformatf("%0.2f headers per 1,000 cycles, %0.2f expected", rate_measured, rate_expected));
+        if (late_hold_writes > 0 && laps_held < 3)
+          fail($sformatf("%0d laps with at least 200 entries live, expected 3 or more", laps_held));
+        if (laps_held > 0 && held_rate_worst > 0.05)
+          fail($sformatf("headers per 1,000 cycles %0.2f from (1,024 - N) / 1,024 in a lap with at least 200 entries live", held_rate_worst));
+      end
       check_registers();
     endtask
 
@@ -4566,6 +4788,10 @@ module yelm_rpe_tb;
         case (stepping_name)
           "a0": stepping_b0 = 1'b0;
           "b0": stepping_b0 = 1'b1;
+          "b1": begin
+            stepping_b0 = 1'b1;
+            stepping_b1 = 1'b1;
+          end
           default: fail($sformatf("unknown stepping %s", stepping_name));
         endcase
       end
@@ -4579,6 +4805,7 @@ module yelm_rpe_tb;
         entry_live[i] = 1'b0;
         entry_slot[i] = -1;
         entry_freed[i] = 0;
+        entry_passed_cycle[i] = -1;
       end
       map_clear();
       epoch_restart();
