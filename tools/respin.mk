@@ -63,3 +63,23 @@ define respin_equivalence_check
 	    echo "$$step: $$(tail -1 $$folder/$$step/eqcheck.log)"; \
 	done
 endef
+
+# Equivalence of two netlists of one function, gate for gate, as the second proof
+# of respin_equivalence_check: $(call netlist_equivalence_check,FOLDER,GOLDEN,CANDIDATE)
+define netlist_equivalence_check
+	@set -e; mkdir -p $(1); folder=$$(realpath $(1)); rm -rf $$folder/in; mkdir -p $$folder/in; \
+	$(PYTHON) tools/drop_port.py $(2) scan_out $$folder/in/golden.v; \
+	$(PYTHON) tools/drop_port.py $(3) scan_out $$folder/in/candidate.v; \
+	libraries=$$(printf "'%s', " $(EQUIV_LIBRARIES)); \
+	sed -e "s|@LIBRARIES@|$${libraries%, }|" -e "s|@THREADS@|$(THREADS)|" \
+	    -e "s|\['in/reference.v', 'in/reference.v.boxes'\]|'in/golden.v'|" \
+	    -e "s|\['in/candidate.v', 'in/reference.v.boxes'\]|'in/candidate.v'|" \
+	    -e "s|^coarse_cells: true|coarse_cells: false|" -e "/^hints:/d" tools/equivalence_job.yaml > $$folder/job.yaml; \
+	grep -q "'in/golden.v'" $$folder/job.yaml || { echo "netlist equivalence: the job template changed"; exit 1; }; \
+	(cd $$folder && eqcheck --config job.yaml > eqcheck.log 2>&1) || { tail -5 $$folder/eqcheck.log; exit 1; }; \
+	echo "$(1): $$(tail -1 $$folder/eqcheck.log)"
+endef
+
+# A layout stage whose exit status the caller judges, for bad cases that must stop:
+# $(call layout_stage_status,SCRIPT,LOG)
+layout_stage_status = laypnr -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
