@@ -115,3 +115,68 @@ b1-room: $(B0_FINAL_DEF)
 	FLOW_DIR=$(G1B1_FLOW_DIR) SDC=$(G1_SDC) SETTINGS=$(G1_SETTINGS) START_DB=$(G1_FLOW_DIR)/final/$(TOP).odb \
 	    CHANGES=eco/allocator_1g.tcl $(call layout_stage,flow/b1_room.tcl,$(G1B1_FLOW_DIR)/logs/room.log)
 	grep -h '^room:' $(B1_FLOW_DIR)/logs/room.log $(G1B1_FLOW_DIR)/logs/room.log
+
+# Reference netlists of the two sign-off configurations: B0's and the grade's
+# synthesized netlists with the same allocator fix made by moving pins. A fresh
+# synthesis of the B1 RTL leaves u_ack_ingress.ack_read_intact undecided in the
+# sign-off's comparison of the final netlist with it, so each configuration takes
+# the synthesis from which its layout descends. b1-reference-equiv proves both
+# equal to the fresh synthesis, which b1-equiv holds against the B1 RTL.
+B1_REFERENCE = $(B1_DIR)/reference/$(TOP).v
+G1B1_REFERENCE = $(G1B1_DIR)/reference/$(TOP).v
+G1_NETLIST = $(G1_FLOW_DIR)/synth/$(TOP).v
+
+.PHONY: b1-reference 1g-b1-reference b1-reference-equiv
+
+b1-reference: $(B1_REFERENCE)
+
+$(B1_REFERENCE): $(B0_NETLIST) eco/allocator_b0_synth.tcl scripts/netlist_pins.py
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/netlist_pins.py --netlist $(B0_NETLIST) --changes eco/allocator_b0_synth.tcl --out $@ \
+	    > $(B1_DIR)/reference/pins.log || { tail -3 $(B1_DIR)/reference/pins.log; exit 1; }
+	tail -1 $(B1_DIR)/reference/pins.log
+
+1g-b1-reference:
+	$(MAKE) --no-print-directory synth-1g
+	$(MAKE) --no-print-directory $(G1B1_REFERENCE)
+
+$(G1B1_REFERENCE): $(G1_NETLIST) eco/allocator_1g_synth.tcl scripts/netlist_pins.py
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/netlist_pins.py --netlist $(G1_NETLIST) --changes eco/allocator_1g_synth.tcl --out $@ \
+	    > $(G1B1_DIR)/reference/pins.log || { tail -3 $(G1B1_DIR)/reference/pins.log; exit 1; }
+	tail -1 $(G1B1_DIR)/reference/pins.log
+
+b1-reference-equiv: $(B1_NETLIST) $(B1_REFERENCE)
+	$(MAKE) --no-print-directory 1g-b1-reference
+	$(call netlist_equivalence_check,$(B1_DIR)/reference/equiv,$(B1_NETLIST),$(B1_REFERENCE))
+	$(call netlist_equivalence_check,$(G1B1_DIR)/reference/equiv,$(B1_NETLIST),$(G1B1_REFERENCE))
+
+# The bad table names a pin outside the tree of its row, and the target passes only
+# when the pin mover refuses it and writes nothing.
+.PHONY: b1-reference-bad
+
+b1-reference-bad: $(B0_NETLIST)
+	mkdir -p $(B1_DIR)/cases
+	rm -f $(B1_DIR)/cases/wrong_pin.v
+	@status=0; $(PYTHON) scripts/netlist_pins.py --netlist $(B0_NETLIST) --changes tests/cases/allocator_wrong_pin.tcl \
+	    --out $(B1_DIR)/cases/wrong_pin.v > $(B1_DIR)/cases/wrong_pin.log 2>&1 || status=$$?; \
+	cat $(B1_DIR)/cases/wrong_pin.log; \
+	if [ $$status -eq 0 ] || [ -e $(B1_DIR)/cases/wrong_pin.v ] \
+	        || ! grep -q '^FAIL _45578_/A1 is on .*, outside the second_live tree' $(B1_DIR)/cases/wrong_pin.log; then \
+	    echo "b1-reference-bad: the pin outside its tree went unseen (exit $$status)"; exit 1; \
+	fi; echo "b1-reference-bad: the pin outside its tree was refused"
+
+# The respin with a row whose pin is outside its tree must stop before it moves a
+# pin or writes a database.
+.PHONY: b1-layout-bad
+
+b1-layout-bad: $(B0_FINAL_DEF)
+	mkdir -p $(B1_DIR)/cases/flow/logs
+	rm -f $(B1_DIR)/cases/flow/11_wrong_pin.odb
+	@status=0; FLOW_DIR=$(B1_DIR)/cases/flow START_DB=$(B0_FINAL_DIR)/$(TOP).odb FINAL_DIR=$(B1_DIR)/cases/final \
+	    $(call layout_stage_status,tests/cases/respin_wrong_pin.tcl,$(B1_DIR)/cases/flow/logs/wrong_pin.log) || status=$$?; \
+	grep -h 'respin:' $(B1_DIR)/cases/flow/logs/wrong_pin.log | head -2; \
+	if [ $$status -eq 0 ] || [ -e $(B1_DIR)/cases/flow/11_wrong_pin.odb ] || grep -q 'pins moved' $(B1_DIR)/cases/flow/logs/wrong_pin.log \
+	        || ! grep -q 'respin: _42766_/A2 is on .*, outside the second_live tree' $(B1_DIR)/cases/flow/logs/wrong_pin.log; then \
+	    echo "b1-layout-bad: the pin outside its tree went unseen (exit $$status)"; exit 1; \
+	fi; echo "b1-layout-bad: the respin stopped on the pin outside its tree"
