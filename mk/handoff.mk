@@ -1,22 +1,39 @@
-# hand-off views of both steppings and the 1.0 GHz grade
+# hand-off views of the steppings A0, B0 and B1, the 1.0 GHz grade and grade B1
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_A0_DIR ?= $(FINAL_DIR)
 HANDOFF_B0_DIR ?= $(BUILD)/b0/flow/final
+HANDOFF_B1_DIR ?= $(BUILD)/b1/flow/final
 HANDOFF_1G_DIR ?= $(BUILD)/1g/flow/final
-HANDOFF_RESPIN ?= $(sort $(wildcard eco/*.tcl eco/*.patch))
+HANDOFF_1G_B1_DIR ?= $(BUILD)/1g_b1/flow/final
+
+# Each folder's eco/ holds the scripts and patches that lead from its start to it:
+# B1's take A0 through B0, and grade B1's take the grade's own layout.
+HANDOFF_RESPIN ?= eco/epoch_hit.patch eco/respin_epoch.tcl eco/respin_sticky.tcl eco/sticky_residue.patch
+HANDOFF_ALLOCATOR = eco/allocator_rewire.tcl eco/allocator_step.patch
+HANDOFF_B1_RESPIN ?= $(sort $(HANDOFF_RESPIN) $(HANDOFF_ALLOCATOR) eco/allocator_b0.tcl eco/respin_b1.tcl)
+HANDOFF_1G_B1_RESPIN ?= $(sort $(HANDOFF_ALLOCATOR) eco/allocator_1g.tcl eco/respin_1g_b1.tcl)
+HANDOFF_1G_B1_OPTIONS = --grade --start grade --respin $(HANDOFF_1G_B1_RESPIN)
+HANDOFF_1G_B1_REPORTS = layer_comparison.txt dropin_check.txt
 
 # constraints and timing models by mode and corner
 HANDOFF_SCENES = $(foreach mode,func shift,$(foreach corner,ss tt ff,$(mode)_$(corner)))
 scene_mode = $(firstword $(subst _, ,$(1)))
 scene_corner = $(lastword $(subst _, ,$(1)))
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-1g handoff-bad
+.PHONY: handoff handoff-a0 handoff-b0 handoff-b1 handoff-1g handoff-1g-b1 handoff-bad
 
-handoff: handoff-a0 handoff-b0 handoff-1g
+handoff: handoff-a0 handoff-b0 handoff-b1 handoff-1g handoff-1g-b1
 handoff-a0: $(HANDOFF_DIR)/a0/manifest.json
 handoff-b0: $(HANDOFF_DIR)/b0/manifest.json
+handoff-b1: $(HANDOFF_DIR)/b1/manifest.json
 handoff-1g: $(HANDOFF_DIR)/1g/manifest.json
+
+# Grade B1 starts from the grade's layout, which this make can't build, so the
+# layout comes first and the folder from a second make.
+handoff-1g-b1:
+	$(MAKE) --no-print-directory 1g-b1-layout
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/1g_b1/manifest.json
 
 # The views of one layout:
 # $(call handoff_views,NAME,LAYOUT_DIR,RESPIN_FILES,MANIFEST_OPTIONS,REPORTS,SDC,SETTINGS).
@@ -75,6 +92,8 @@ endef
 $(eval $(call handoff_views,a0,$(HANDOFF_A0_DIR),,--base,,$(SDC),$(SETTINGS)))
 $(eval $(call handoff_views,b0,$(HANDOFF_B0_DIR),$(HANDOFF_RESPIN),--respin $(HANDOFF_RESPIN),layer_comparison.txt,$(SDC),$(SETTINGS)))
 $(eval $(call handoff_views,1g,$(HANDOFF_1G_DIR),,--grade,dropin_check.txt,$(G1_SDC),$(G1_SETTINGS)))
+$(eval $(call handoff_views,b1,$(HANDOFF_B1_DIR),$(HANDOFF_B1_RESPIN),--respin $(HANDOFF_B1_RESPIN),layer_comparison.txt,$(SDC),$(SETTINGS)))
+$(eval $(call handoff_views,1g_b1,$(HANDOFF_1G_B1_DIR),$(HANDOFF_1G_B1_RESPIN),$(HANDOFF_1G_B1_OPTIONS),$(HANDOFF_1G_B1_REPORTS),$(G1_SDC),$(G1_SETTINGS)))
 
 # The grade's layout is built by the grade's own make, which reads this file too.
 ifneq ($(abspath $(FLOW_DIR)),$(abspath $(G1_FLOW_DIR)))
@@ -82,15 +101,30 @@ $(HANDOFF_1G_DIR)/$(TOP).gds: rtl-1g
 	$(G1_MAKE) gds
 endif
 
-# B0's folder also holds the layer comparison with A0.
+# The folders of B0 and B1 also hold the layer comparison with A0, and grade B1's
+# the one with the grade.
 $(HANDOFF_DIR)/b0/layer_comparison.txt: $(HANDOFF_LOGS)/a0/layout.sha256 $(HANDOFF_LOGS)/b0/layout.sha256 scripts/compare_layers.py
 	@mkdir -p $(@D)
 	set -o pipefail; $(COMPARE_LAYERS) --a0 $(HANDOFF_A0_DIR)/$(TOP).gds --b0 $(HANDOFF_B0_DIR)/$(TOP).gds > $@.new
 	mv $@.new $@
 
-# Each fault must be found by its check, in A0's folder and in the grade's: a
-# tighter input budget and a sourced helper by the constraint check, and a missing
-# supply pin, a sourced helper and a missing timing model by the manifest.
+$(HANDOFF_DIR)/b1/layer_comparison.txt: $(HANDOFF_LOGS)/a0/layout.sha256 $(HANDOFF_LOGS)/b1/layout.sha256 scripts/compare_layers.py
+	@mkdir -p $(@D)
+	set -o pipefail; $(COMPARE_LAYERS) --reference $(HANDOFF_A0_DIR)/$(TOP).gds --respin $(HANDOFF_B1_DIR)/$(TOP).gds \
+	    --names A0,B1 > $@.new
+	mv $@.new $@
+
+$(HANDOFF_DIR)/1g_b1/layer_comparison.txt: $(HANDOFF_LOGS)/1g/layout.sha256 $(HANDOFF_LOGS)/1g_b1/layout.sha256 \
+        scripts/compare_layers.py
+	@mkdir -p $(@D)
+	set -o pipefail; $(COMPARE_LAYERS) --reference $(HANDOFF_1G_DIR)/$(TOP).gds --respin $(HANDOFF_1G_B1_DIR)/$(TOP).gds \
+	    --names 'grade,grade B1' > $@.new
+	mv $@.new $@
+
+# Each fault must be found by its check, in the folders of A0, B1, the grade and
+# grade B1: a tighter input budget and a sourced helper by the constraint check,
+# and a missing supply pin, a sourced helper and a missing timing model by the
+# manifest. The respin scripts in eco/ are carried over as they are.
 # $(call handoff_faults,NAME,LAYOUT_DIR,MANIFEST_OPTIONS,REPORTS)
 HANDOFF_CASES = $(HANDOFF_DIR)/cases
 
@@ -117,7 +151,10 @@ define handoff_faults
 	test $$(grep -c '^FAIL' $(HANDOFF_CASES)/logs_$(1)/manifest.log) -eq 3
 endef
 
-handoff-bad: $(HANDOFF_DIR)/a0/manifest.json $(HANDOFF_DIR)/1g/manifest.json
+handoff-bad: $(HANDOFF_DIR)/a0/manifest.json $(HANDOFF_DIR)/1g/manifest.json $(HANDOFF_DIR)/b1/manifest.json \
+        handoff-1g-b1
 	$(call handoff_faults,a0,$(HANDOFF_A0_DIR),--base,)
 	$(call handoff_faults,1g,$(HANDOFF_1G_DIR),--grade,dropin_check.txt)
-	@echo "handoff-bad: every fault was found in the folders of A0 and the grade"
+	$(call handoff_faults,b1,$(HANDOFF_B1_DIR),--respin $(HANDOFF_B1_RESPIN),layer_comparison.txt)
+	$(call handoff_faults,1g_b1,$(HANDOFF_1G_B1_DIR),$(HANDOFF_1G_B1_OPTIONS),$(HANDOFF_1G_B1_REPORTS))
+	@echo "handoff-bad: every fault was found in the folders of A0, B1, the grade and grade B1"

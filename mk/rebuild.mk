@@ -1,17 +1,22 @@
 # rebuild check of steppings A0 and B0 and of the 1.0 GHz grade against the
-# netlists and DEF of release 1.2
+# netlists and DEF of release 1.2, and of stepping B1 and grade B1 against those
+# of release 1.4
 
 RELEASE = 1.2
 RELEASE_DIGEST_FILE = signoff/release_$(RELEASE).sha256
+RELEASE_B1 = 1.4
+RELEASE_B1_DIGEST_FILE = signoff/release_$(RELEASE_B1).sha256
 RELEASE_DIGEST = $(PYTHON) scripts/release_digest.py
 G1_NETLIST = $(G1_FLOW_DIR)/synth/$(TOP).v
 G1_FINAL_NETLIST = $(G1_FLOW_DIR)/final/$(TOP).v
 REBUILD_STEPPING_RESULTS = $(NETLIST) $(FINAL_DEF) $(FINAL_NETLIST) $(B0_NETLIST) $(B0_FINAL_DEF) $(B0_FINAL_NETLIST)
 REBUILD_GRADE_RESULTS = $(G1_NETLIST) $(G1_FINAL_DEF) $(G1_FINAL_NETLIST)
 REBUILD_RESULTS = $(REBUILD_STEPPING_RESULTS) $(REBUILD_GRADE_RESULTS)
+REBUILD_B1_RESULTS = $(B1_NETLIST) $(B1_REFERENCE) $(B1_FINAL_DEF) $(B1_FINAL_NETLIST) $(G1B1_REFERENCE) $(G1B1_FINAL_DEF) \
+    $(G1B1_FINAL_NETLIST)
 REBUILD_BAD = $(BUILD)/rebuild_bad
 
-.PHONY: release-digest check-rebuild check-rebuild-bad
+.PHONY: release-digest release-digest-b1 check-rebuild check-rebuild-bad
 
 # run only when a release is cut
 release-digest:
@@ -22,42 +27,61 @@ release-digest:
 	    --file 'grade synthesized netlist=$(G1_NETLIST)' --file 'grade final netlist=$(G1_FINAL_NETLIST)' \
 	    --file 'grade final DEF=$(G1_FINAL_DEF)'
 
+release-digest-b1:
+	$(RELEASE_DIGEST) --write $(RELEASE_B1_DIGEST_FILE) --release $(RELEASE_B1) \
+	    --file 'B1 synthesized netlist=$(B1_NETLIST)' --file 'B1 reference netlist=$(B1_REFERENCE)' \
+	    --file 'B1 final netlist=$(B1_FINAL_NETLIST)' --file 'B1 final DEF=$(B1_FINAL_DEF)' \
+	    --file 'grade B1 reference netlist=$(G1B1_REFERENCE)' --file 'grade B1 final netlist=$(G1B1_FINAL_NETLIST)' \
+	    --file 'grade B1 final DEF=$(G1B1_FINAL_DEF)'
+
 # This file is read before the B0 flow's, so the results are made by a second make
 # once every rule is known. The grade's files have no rule in this make, so the
 # grade's own make builds them, its DEF ahead of the final netlist that has no rule
-# and is written with it. An edit of a make file rebuilds nothing, because no
-# result depends on one. The check fails when a make file is newer than a result,
-# to avoid a pass on a build that predates the edit.
+# and is written with it, and grade B1's follow through 1g-b1-layout. An edit of a
+# make file rebuilds nothing, because no result depends on one. The check fails
+# when a make file is newer than a result, to avoid a pass on a build that
+# predates the edit.
 REBUILD_MAKE_FILES = Makefile $(filter-out mk/rebuild.mk,$(wildcard mk/*.mk tools/*.mk))
 
 # The digest names its files by path, so a build in another folder fails here
-# rather than leaving the release's own files checked.
+# rather than leaving the release's own files checked. Both releases are checked
+# before the target fails on either.
 check-rebuild:
-	@test "$$(awk 'NF && !/^#/ { print $$(NF - 1) }' $(RELEASE_DIGEST_FILE) | sort)" = "$$(printf '%s\n' $(REBUILD_RESULTS) | sort)" \
-	    || { echo "check-rebuild: FAIL, the results of this build are not the files that $(RELEASE_DIGEST_FILE) lists"; exit 1; }
-	$(MAKE) --no-print-directory $(REBUILD_STEPPING_RESULTS) rtl-1g
+	@for pair in '$(RELEASE_DIGEST_FILE) $(REBUILD_RESULTS)' '$(RELEASE_B1_DIGEST_FILE) $(REBUILD_B1_RESULTS)'; do \
+	    set -- $$pair; digest=$$1; shift; \
+	    test "$$(awk 'NF && !/^#/ { print $$(NF - 1) }' $$digest | sort)" = "$$(printf '%s\n' "$$@" | sort)" \
+	        || { echo "check-rebuild: FAIL, the results of this build are not the files that $$digest lists"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory $(REBUILD_STEPPING_RESULTS) $(B1_NETLIST) $(B1_REFERENCE) $(B1_FINAL_DEF) rtl-1g
 	$(G1_MAKE) $(REBUILD_GRADE_RESULTS)
-	@newer=$$(for result in $(REBUILD_RESULTS); do find $(REBUILD_MAKE_FILES) -newer $$result; done | sort -u); \
+	$(MAKE) --no-print-directory 1g-b1-layout 1g-b1-reference
+	@newer=$$(for result in $(REBUILD_RESULTS) $(REBUILD_B1_RESULTS); do find $(REBUILD_MAKE_FILES) -newer $$result; done \
+	    | sort -u); \
 	if [ -n "$$newer" ]; then echo "check-rebuild: FAIL, the build predates an edit of" $$newer; exit 1; fi
-	$(RELEASE_DIGEST) --check $(RELEASE_DIGEST_FILE)
+	@status=0; $(RELEASE_DIGEST) --check $(RELEASE_DIGEST_FILE) || status=1; \
+	$(RELEASE_DIGEST) --check $(RELEASE_B1_DIGEST_FILE) || status=1; exit $$status
 
-# Each bad case is a final DEF with its die moved by one database unit, first A0's
-# and then the grade's. The target passes only when the check fails on that DEF's
-# row alone and matches every other file.
+# Each bad case is a final DEF with its die moved by one database unit: A0's and the
+# grade's against release 1.2, and B1's against release 1.4. The target passes only
+# when the check fails on that DEF's row alone and matches every other file of its
+# release.
 check-rebuild-bad: $(FINAL_DEF) rtl-1g
 	$(G1_MAKE) $(G1_FINAL_DEF)
-	@set -e; for case in "a0 $(FINAL_DEF) A0 final DEF" "1g $(G1_FINAL_DEF) grade final DEF"; do \
-	    set -- $$case; name=$$1; def=$$2; shift 2; \
+	$(MAKE) --no-print-directory $(B1_FINAL_DEF)
+	@set -e; for case in "a0 $(FINAL_DEF) $(RELEASE_DIGEST_FILE) $(words $(REBUILD_RESULTS)) A0 final DEF" \
+	        "1g $(G1_FINAL_DEF) $(RELEASE_DIGEST_FILE) $(words $(REBUILD_RESULTS)) grade final DEF" \
+	        "b1 $(B1_FINAL_DEF) $(RELEASE_B1_DIGEST_FILE) $(words $(REBUILD_B1_RESULTS)) B1 final DEF"; do \
+	    set -- $$case; name=$$1; def=$$2; digest=$$3; files=$$4; shift 4; \
 	    mkdir -p $(REBUILD_BAD)/$$name; \
 	    sed '0,/^DIEAREA ( 0 0 )/s//DIEAREA ( 1 0 )/' $$def > $(REBUILD_BAD)/$$name/$(TOP).def; \
 	    test "$$(cmp -l $$def $(REBUILD_BAD)/$$name/$(TOP).def | wc -l)" -eq 1 \
 	        || { echo "check-rebuild-bad: $$def has no die at the origin to move"; exit 1; }; \
-	    status=0; $(RELEASE_DIGEST) --check $(RELEASE_DIGEST_FILE) --replace $$def=$(REBUILD_BAD)/$$name/$(TOP).def \
+	    status=0; $(RELEASE_DIGEST) --check $$digest --replace $$def=$(REBUILD_BAD)/$$name/$(TOP).def \
 	        > $(REBUILD_BAD)/$$name/check.log || status=$$?; \
 	    grep '^FAIL' $(REBUILD_BAD)/$$name/check.log || true; \
 	    if [ $$status -ne 1 ] || ! grep -qx "FAIL $$*: differs from the release" $(REBUILD_BAD)/$$name/check.log \
 	            || [ $$(grep '^FAIL' $(REBUILD_BAD)/$$name/check.log | grep -vc '^FAIL release digest:') -ne 1 ] \
-	            || [ $$(grep -c '^PASS' $(REBUILD_BAD)/$$name/check.log) -ne $$(($(words $(REBUILD_RESULTS)) - 1)) ]; then \
+	            || [ $$(grep -c '^PASS' $(REBUILD_BAD)/$$name/check.log) -ne $$(($$files - 1)) ]; then \
 	        echo "check-rebuild-bad: the changed $$* went unseen (exit $$status)"; exit 1; \
 	    fi; \
 	    echo "check-rebuild-bad: the changed $$* was found"; \

@@ -54,24 +54,40 @@ signoff-scripts-b0: $(B0_FINAL_GDS)
 	if [ -n "$$failed" ]; then echo "signoff-scripts-b0: failed:$$failed"; exit 1; fi; \
 	echo "signoff-scripts-b0: all passed"
 
-# From a clean checkout: both steppings and the 1.0 GHz grade to GDS, the
-# sign-off command on each configuration, then the project's own checks of each,
-# the hand-off views of all three with the drop-in check of the grade against A0,
-# the rebuild check of all three against their release, and the many-seed
-# regression of the bench. Every verdict is printed before the target fails on
-# any of them.
+# From a clean checkout: the steppings A0, B0 and B1, the 1.0 GHz grade and grade
+# B1 to GDS, the sign-off command on each configuration, then the project's own
+# checks of each, the hand-off views of all five with the drop-in check of both
+# grade layouts against A0, the rebuild check against the releases, and the
+# many-seed regression of the bench. Every verdict is printed before the target
+# fails on any of them.
 SIGNOFF_1G_OUT = $(BUILD)/signoff/full_1g
+
+# One run of the B1 configuration at 7 jobs held up to 18 GB, so two runs go side
+# by side at 7 jobs each; SIGNOFF_SIDE_BY_SIDE=1 runs them in sequence. Each run writes its log
+# beside its folder, and the logs are printed in this order as the runs end.
+SIGNOFF_SIDE_BY_SIDE = 2
+SIGNOFF_SIDE_JOBS = 7
+SIGNOFF_RUNS = $(SIGNOFF_CONFIG):$(SIGNOFF_OUT) $(B0_SIGNOFF_CONFIG):$(SIGNOFF_B0_OUT) \
+    $(G1_SIGNOFF_CONFIG):$(SIGNOFF_1G_OUT) $(B1_SIGNOFF_CONFIG):$(SIGNOFF_B1_OUT) \
+    $(G1B1_SIGNOFF_CONFIG):$(SIGNOFF_1G_B1_OUT)
 
 signoff: $(FINAL_GDS) $(B0_FINAL_GDS) $(B0_NETLIST) $(MACRO_VIEWS)
 	$(MAKE) --no-print-directory gds-1g
-	$(MAKE) --no-print-directory power-sources b0-power-sources power-sources-1g
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record || status=1; \
-	signoff run $(B0_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_B0_OUT) --record || status=1; \
-	signoff run $(G1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_1G_OUT) --record || status=1; \
+	$(MAKE) --no-print-directory b1-layout b1-synth b1-reference 1g-b1-layout 1g-b1-reference
+	$(MAKE) --no-print-directory power-sources b0-power-sources power-sources-1g b1-power-sources 1g-b1-power-sources
+	status=0; set --; \
+	for run in $(SIGNOFF_RUNS); do \
+	    out=$${run#*:}; mkdir -p $$(dirname $$out); \
+	    signoff run $${run%%:*} -j $(SIGNOFF_SIDE_JOBS) --out $$out --record > $$out.log 2>&1 & \
+	    set -- "$$@" "$$!:$$out"; \
+	    if [ $$# -ge $(SIGNOFF_SIDE_BY_SIDE) ]; then wait $${1%%:*} || status=1; cat $${1#*:}.log; shift; fi; \
+	done; \
+	for run in "$$@"; do wait $${run%%:*} || status=1; cat $${run#*:}.log; done; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts-b0 || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts-1g || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts-b1 || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts-1g-b1 || status=1; \
 	$(MAKE) --no-print-directory timing-groups-1g || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-bad dropin-check-bad spare-map-bad || status=1; \

@@ -33,6 +33,23 @@ yelm_rpe_1g,setup_slack_ns,0.026755
 yelm_rpe_1g,synth_cells,40030
 yelm_rpe_1g,timed_endpoints,47967
 yelm_rpe_1g,wire_length_um,490707
+yelm_rpe_1g_b1,bench_ack_per_kcycle,1000
+yelm_rpe_1g_b1,bench_completion_latency_cycles,5
+yelm_rpe_1g_b1,bench_hit_latency_cycles,9
+yelm_rpe_1g_b1,bench_replica_per_kcycle,1000
+yelm_rpe_1g_b1,cell_area_um2,8090.41
+yelm_rpe_1g_b1,core_area_um2,38529.8
+yelm_rpe_1g_b1,die_area_um2,39382.4
+yelm_rpe_1g_b1,excepted_endpoints,18
+yelm_rpe_1g_b1,exceptions,8
+yelm_rpe_1g_b1,hold_slack_ns,0.008458
+yelm_rpe_1g_b1,max_delays_ns,1
+yelm_rpe_1g_b1,period_ns,1
+yelm_rpe_1g_b1,power_mw,64.7545
+yelm_rpe_1g_b1,setup_slack_ns,0.026403
+yelm_rpe_1g_b1,synth_cells,40030
+yelm_rpe_1g_b1,timed_endpoints,47967
+yelm_rpe_1g_b1,wire_length_um,490699
 yelm_rpe_b0,bench_ack_per_kcycle,1000
 yelm_rpe_b0,bench_completion_latency_cycles,5
 yelm_rpe_b0,bench_hit_latency_cycles,9
@@ -50,3 +67,20 @@ yelm_rpe_b0,setup_slack_ns,0.042398
 yelm_rpe_b0,synth_cells,40451
 yelm_rpe_b0,timed_endpoints,47985
 yelm_rpe_b0,wire_length_um,496827
+yelm_rpe_b1,bench_ack_per_kcycle,1000
+yelm_rpe_b1,bench_completion_latency_cycles,5
+yelm_rpe_b1,bench_hit_latency_cycles,9
+yelm_rpe_b1,bench_replica_per_kcycle,1000
+yelm_rpe_b1,cell_area_um2,7924.67
+yelm_rpe_b1,core_area_um2,38529.8
+yelm_rpe_b1,die_area_um2,39382.4
+yelm_rpe_b1,excepted_endpoints,18
+yelm_rpe_b1,exceptions,8
+yelm_rpe_b1,hold_slack_ns,0.002865
+yelm_rpe_b1,max_delays_ns,1
+yelm_rpe_b1,period_ns,1.111
+yelm_rpe_b1,power_mw,57.198
+yelm_rpe_b1,setup_slack_ns,0.042398
+yelm_rpe_b1,synth_cells,40451
+yelm_rpe_b1,timed_endpoints,47985
+yelm_rpe_b1,wire_length_um,496819

@@ -75,27 +75,30 @@ def layer_index(layout, key):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--a0", required=True, help="GDS of stepping A0")
-    parser.add_argument("--b0", required=True, help="GDS of stepping B0")
+    parser.add_argument("--reference", "--reference", dest="reference", required=True,
+                        help="GDS of the layout that the respin must keep below V1 (A0, or the grade)")
+    parser.add_argument("--respin", "--respin", dest="respin", required=True, help="GDS of the respin")
+    parser.add_argument("--names", default="A0,B0", help="names of the two layouts in the report")
     parser.add_argument("--top", required=True)
     parser.add_argument("--platform", required=True, help="the kit's platform folder, for its layer names")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
 
+    first, _, second = arguments.names.partition(",")
     start = time.time()
     try:
         names = layer_names(arguments.platform)
-        a0 = read_gds(arguments.a0, arguments.top)
-        b0 = read_gds(arguments.b0, arguments.top)
+        reference = read_gds(arguments.reference, arguments.top)
+        respin = read_gds(arguments.respin, arguments.top)
     except (OSError, RuntimeError, ElementTree.ParseError) as error:
         print(f"ERROR {error}")
         return 1
-    if a0.dbu != b0.dbu:
-        print(f"ERROR database units differ: {a0.dbu} um in A0, {b0.dbu} um in B0")
+    if reference.dbu != respin.dbu:
+        print(f"ERROR database units differ: {reference.dbu} um in {first}, {respin.dbu} um in {second}")
         return 1
 
     keys = set()
-    for layout in (a0, b0):
+    for layout in (reference, respin):
         for index in layout.layer_indexes():
             info = layout.get_info(index)
             keys.add((info.layer, info.datatype))
@@ -106,32 +109,33 @@ def main():
 
     rows = []
     for key in sorted(keys):
-        a0_region = db.Region(a0.top_cell().begin_shapes_rec(layer_index(a0, key)), store)
-        b0_region = db.Region(b0.top_cell().begin_shapes_rec(layer_index(b0, key)), store)
-        xor_count = (a0_region ^ b0_region).count()
+        reference_region = db.Region(reference.top_cell().begin_shapes_rec(layer_index(reference, key)), store)
+        respin_region = db.Region(respin.top_cell().begin_shapes_rec(layer_index(respin, key)), store)
+        xor_count = (reference_region ^ respin_region).count()
 
-        a0_texts = flat_texts(a0, layer_index(a0, key))
-        b0_texts = flat_texts(b0, layer_index(b0, key))
-        text_changes = sum(((a0_texts - b0_texts) + (b0_texts - a0_texts)).values())
+        reference_texts = flat_texts(reference, layer_index(reference, key))
+        respin_texts = flat_texts(respin, layer_index(respin, key))
+        text_changes = sum(((reference_texts - respin_texts) + (respin_texts - reference_texts)).values())
 
         rows.append((key, names.get(key, "not in the kit's layer map"),
-                     a0_region.count() + sum(a0_texts.values()),
-                     b0_region.count() + sum(b0_texts.values()),
+                     reference_region.count() + sum(reference_texts.values()),
+                     respin_region.count() + sum(respin_texts.values()),
                      xor_count + text_changes))
 
-    print(f"layers of {arguments.top}: A0 {arguments.a0}, B0 {arguments.b0}")
-    print(f"{'layer':<9}{'name':<28}{'A0 shapes':>12}{'B0 shapes':>12}{'XOR shapes':>12}")
-    for (layer, datatype), name, a0_count, b0_count, xor_count in rows:
-        print(f"{f'{layer}/{datatype}':<9}{name:<28}{a0_count:>12}{b0_count:>12}{xor_count:>12}")
+    print(f"layers of {arguments.top}: {first} {arguments.reference}, {second} {arguments.respin}")
+    width = max(12, len(first) + 9, len(second) + 9)
+    print(f"{'layer':<9}{'name':<28}{first + ' shapes':>{width}}{second + ' shapes':>{width}}{'XOR shapes':>12}")
+    for (layer, datatype), name, reference_count, respin_count, xor_count in rows:
+        print(f"{f'{layer}/{datatype}':<9}{name:<28}{reference_count:>{width}}{respin_count:>{width}}{xor_count:>12}")
 
     # A new via's M1 enclosure lies inside the pin that it lands on, so it adds
     # shapes to M1 without changing the mask. Only the XOR decides.
     fixed = [row for row in rows if not may_change(row[1])]
     fixed_changed = [row for row in fixed if row[4]]
     upper_changed = [row for row in rows if may_change(row[1]) and row[4]]
-    for (layer, datatype), name, a0_count, b0_count, xor_count in rows:
-        if not xor_count and a0_count != b0_count:
-            print(f"note {layer}/{datatype} {name}: {b0_count - a0_count:+d} shapes, "
+    for (layer, datatype), name, reference_count, respin_count, xor_count in rows:
+        if not xor_count and reference_count != respin_count:
+            print(f"note {layer}/{datatype} {name}: {respin_count - reference_count:+d} shapes, "
                   f"with the same geometry")
     for (layer, datatype), name, _, _, xor_count in upper_changed:
         print(f"differs {layer}/{datatype} {name}: {xor_count} XOR shapes, V1 or above")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cells that each metal-only change took, from the A0 and B0 DEFs."""
+"""Spare cells that each metal-only change took, from the DEFs of the first layout and of its respin."""
 import argparse
 import re
 import sys
@@ -63,16 +63,17 @@ def read_list(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--a0", required=True, help="DEF of the A0 layout")
-    parser.add_argument("--b0", required=True, help="DEF of the B0 layout")
+    parser.add_argument("--first", "--a0", dest="first", required=True,
+                        help="DEF of the layout before every change (A0, or the grade)")
+    parser.add_argument("--respin", "--b0", dest="respin", required=True, help="DEF of the respin")
     parser.add_argument("--change", action="append", required=True, metavar="NAME=LIST",
                         help="a change and the list of spare cells that its script wrote")
     parser.add_argument("--limit", type=int, default=30, help="most spare cells for one change")
     arguments = parser.parse_args()
 
     try:
-        a0_components, a0_connections = read_def(arguments.a0)
-        b0_components, b0_connections = read_def(arguments.b0)
+        first_components, first_connections = read_def(arguments.first)
+        respin_components, respin_connections = read_def(arguments.respin)
         changes = {}
         for entry in arguments.change:
             name, _, path = entry.partition("=")
@@ -89,18 +90,18 @@ def main():
         if not passed:
             failed += 1
 
-    added = sorted(set(b0_components) - set(a0_components))
-    removed = sorted(set(a0_components) - set(b0_components))
-    common = set(a0_components) & set(b0_components)
-    resized = sorted(name for name in common if a0_components[name][0] != b0_components[name][0])
-    moved = sorted(name for name in common if a0_components[name][1:] != b0_components[name][1:])
+    added = sorted(set(respin_components) - set(first_components))
+    removed = sorted(set(first_components) - set(respin_components))
+    common = set(first_components) & set(respin_components)
+    resized = sorted(name for name in common if first_components[name][0] != respin_components[name][0])
+    moved = sorted(name for name in common if first_components[name][1:] != respin_components[name][1:])
     for kind, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
         report(not names, f"cells {kind}", f"{len(names)}" + (f" ({', '.join(names[:5])})" if names else ""))
 
-    # A spare is taken when any of its pins is on another net than in A0.
+    # A spare is taken when any of its pins is on another net than in the first layout.
     spares = [name for name in common if SPARE.match(name)]
     taken = sorted(name for name in spares
-                   if a0_connections.get(name, {}) != b0_connections.get(name, {}))
+                   if first_connections.get(name, {}) != respin_connections.get(name, {}))
     owner = {}
     for change, names in changes.items():
         for name in names:

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""M1 changes of the B0 respin, and the frozen-check exception that lists their nets.
+"""M1 changes of a metal-only respin, and the frozen-check exception that lists their nets.
 
-Reads the routed A0 DEF (the respin's start), the B0 DEF and the nets that the two
-respin scripts record: those that lose or gain a pin ('pins') and those whose wires
-the router changed besides them ('router'). For every net it collects the items
-on M1: wires (paths, patches and points) and vias whose bottom layer is M1, that is
-V1 vias. It also compares the M1 shapes of the special nets and the fill.
+Reads the routed DEF that the respin starts from (A0 for B0, B0 for B1, the grade for
+grade B1), the final DEF and the nets that the respin scripts record: those that lose
+or gain a pin ('pins') and those whose wires the router changed besides them
+('router'). For every net it collects the items on M1: wires (paths, patches and
+points) and vias whose bottom layer is M1, that is V1 vias. It also compares the M1
+shapes of the special nets and the fill.
 
 It fails when an M1 wire, M1 special-net shape or fill shape differs, when a net that
 the respin scripts do not record changes on M1, when a section it needs is missing,
@@ -127,13 +128,15 @@ def layer_lines(statements, layer="M1"):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--a0", required=True, help="routed A0 DEF, the respin's start")
-    parser.add_argument("--b0", required=True, help="B0 DEF")
+    parser.add_argument("--start", "--a0", dest="start", required=True, help="routed DEF that the respin starts from")
+    parser.add_argument("--final", "--b0", dest="final", required=True, help="final DEF of the respin")
+    parser.add_argument("--names", default="A0,B0", help="names of the start and final layouts in the report")
     parser.add_argument("--nets", action="append", required=True,
                         help="CHANGE=FILE, a respin script's record of its nets")
     parser.add_argument("--report", required=True)
     parser.add_argument("--config", help="configuration whose generated block is written or checked")
     parser.add_argument("--check", action="store_true", help="fail when the configuration's block differs")
+    parser.add_argument("--make-target", default="frozen-except", help="make target that rewrites the block")
     args = parser.parse_args()
 
     errors = []
@@ -149,9 +152,10 @@ def main():
                 continue
             recorded.setdefault(unescape(row[0]), f"{change} {row[1]}")
 
-    a0 = sections(args.a0)
-    b0 = sections(args.b0)
-    for name, found in (("A0", a0), ("B0", b0)):
+    start_name, _, final_name = args.names.partition(",")
+    before = sections(args.start)
+    after = sections(args.final)
+    for name, found in ((start_name, before), (final_name, after)):
         for section in ("NETS", "SPECIALNETS"):
             if section not in found:
                 errors.append(f"{name} DEF has no {section} section")
@@ -160,8 +164,8 @@ def main():
             print(f"frozen-except: {error}")
         return 1
 
-    start = net_items(a0["NETS"], "A0")
-    final = net_items(b0["NETS"], "B0")
+    start = net_items(before["NETS"], start_name)
+    final = net_items(after["NETS"], final_name)
     # The comparison is by shape, as the sign-off's frozen check makes it: a via that
     # stays where it was is no change, even where its net is a new one (a spare's
     # input moved from the tie net to a signal keeps the via on its pin).
@@ -187,25 +191,26 @@ def main():
             errors.append(f"net {name} changes on M1 but no respin script records it")
     report.sort()
 
-    special = (layer_lines(a0["SPECIALNETS"]), layer_lines(b0["SPECIALNETS"]))
+    special = (layer_lines(before["SPECIALNETS"]), layer_lines(after["SPECIALNETS"]))
     if special[0] != special[1]:
         errors.append("the special nets' M1 shapes differ")
-    fills = (layer_lines(a0.get("FILLS", [])), layer_lines(b0.get("FILLS", [])))
-    if ("FILLS" in a0) != ("FILLS" in b0) or fills[0] != fills[1]:
+    fills = (layer_lines(before.get("FILLS", [])), layer_lines(after.get("FILLS", [])))
+    if ("FILLS" in before) != ("FILLS" in after) or fills[0] != fills[1]:
         errors.append("the M1 fill differs")
 
     items_changed = sum(sum(c.values()) for c in changed.values())
     vias = sum(c for counter in changed.values() for (_, kind, _), c in counter.items() if kind == "via")
     by_change = collections.Counter(recorded.get(name, "unrecorded") for name in changed)
     summary = [
-        f"M1 items compared on {len(start)} A0 nets and {len(final)} B0 nets",
+        f"M1 items compared on {len(start)} {start_name} nets and {len(final)} {final_name} nets",
         f"nets recorded by the respin scripts: {len(recorded)}",
         f"nets with an M1 change by shape: {len(changed)} "
         f"({', '.join(f'{change} {count}' for change, count in sorted(by_change.items()))})",
         f"changed M1 items (by shape, per net): {items_changed}, of them V1 vias {vias}",
-        f"special-net M1 shapes: {sum(special[0].values())} in A0, {sum(special[1].values())} in B0, "
+        f"special-net M1 shapes: {sum(special[0].values())} in {start_name}, "
+        f"{sum(special[1].values())} in {final_name}, "
         f"{'identical' if special[0] == special[1] else 'DIFFERENT'}",
-        f"fill M1 shapes: {sum(fills[0].values())} in A0, {sum(fills[1].values())} in B0, "
+        f"fill M1 shapes: {sum(fills[0].values())} in {start_name}, {sum(fills[1].values())} in {final_name}, "
         f"{'identical' if fills[0] == fills[1] else 'DIFFERENT'}",
     ]
     with open(args.report, "w") as handle:
@@ -238,7 +243,7 @@ def main():
         if args.check:
             if found.group(0) != "\n".join(block):
                 print(f"frozen-except: FAIL the except list in {args.config} differs from the one generated "
-                      f"now; run make frozen-except and commit it")
+                      f"now; run make {args.make_target} and commit it")
                 return 1
             print(f"frozen-except: the except list in {args.config} is current ({len(names)} nets)")
         else:

@@ -14,6 +14,10 @@ MODES = ["func", "shift"]
 CORNERS = ["ss", "tt", "ff"]
 COPIED = [f"{TOP}.gds", f"{TOP}.v", f"{TOP}.spef"]
 
+# the stepping whose function each grade layout carries
+GRADE_STEPPINGS = {"1g": "B0", "1g_b1": "B1"}
+STARTS = {"A0": "the routed A0 database", "grade": "the grade's routed database"}
+
 
 def expected_views():
     views = {
@@ -101,13 +105,16 @@ def git(*arguments):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--folder", required=True, help="hand-off folder of one layout")
-    parser.add_argument("--stepping", required=True, help="a0, b0 or 1g")
+    parser.add_argument("--stepping", required=True, help="a0, b0, b1, 1g or 1g_b1")
     parser.add_argument("--layout", required=True, help="folder of the final layout that the views come from")
     parser.add_argument("--layout-sums", required=True, help="sha256sum of the final layout's files")
     parser.add_argument("--checks", nargs="*", default=[], help="summaries of the constraint checks")
     parser.add_argument("--respin", nargs="*", default=[], help="respin scripts copied into eco/")
     parser.add_argument("--base", action="store_true", help="the stepping is the base layout, without respin scripts")
-    parser.add_argument("--grade", action="store_true", help="the 1.0 GHz grade, laid out anew without respin scripts")
+    parser.add_argument("--grade", action="store_true",
+                        help="a layout of the 1.0 GHz grade; without --respin, the one laid out anew")
+    parser.add_argument("--start", choices=sorted(STARTS), default="A0",
+                        help="the routed database that the respin scripts start from")
     parser.add_argument("--reports", nargs="*", default=[], help="reports that the folder holds beside the views")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -143,7 +150,7 @@ def main():
     # respin scripts
     eco = os.path.join(folder, "eco")
     scripts = sorted(os.listdir(eco)) if os.path.isdir(eco) else []
-    if arguments.base or arguments.grade:
+    if arguments.base or (arguments.grade and not arguments.respin):
         if arguments.grade:
             respin = ("The 1.0 GHz grade is laid out anew from the B0 RTL, and no respin script changes it, "
                       "so eco/ is empty.")
@@ -152,8 +159,8 @@ def main():
         if scripts:
             faults.append(f"eco/ of a layout without respin holds {', '.join(scripts)}")
     else:
-        respin = ("The .tcl scripts in eco/ make this layout from the routed A0 database, and the .patch files "
-                  "hold the matching RTL changes.")
+        respin = (f"The .tcl scripts in eco/ make this layout from {STARTS[arguments.start]}, and the .patch "
+                  f"files hold the matching RTL changes.")
         if not any(name.endswith(".tcl") for name in scripts) or not any(name.endswith(".patch") for name in scripts):
             faults.append("eco/ lacks a respin script (.tcl) or an RTL patch (.patch)")
         if sorted(os.path.basename(path) for path in arguments.respin) != scripts:
@@ -186,10 +193,11 @@ def main():
             print(f"FAIL handoff {folder}: {fault}")
         return 1
 
+    grade = {"grade": f"1.0 GHz, configuration yelm_rpe_{arguments.stepping}, clk at 1.000 ns"} if arguments.grade else {}
     manifest = {
         "design": TOP,
-        "stepping": "B0" if arguments.grade else arguments.stepping.upper(),
-        **({"grade": "1.0 GHz, configuration yelm_rpe_1g, clk at 1.000 ns"} if arguments.grade else {}),
+        "stepping": GRADE_STEPPINGS.get(arguments.stepping, "B0") if arguments.grade else arguments.stepping.upper(),
+        **grade,
         "run": {
             "commit": commit,
             "date": datetime.datetime.now(datetime.timezone.utc).isoformat(timespec="seconds"),

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a hand-off folder with four faults; views left as they are are linked, not copied."""
+"""Copy a hand-off folder with four faults; views and respin scripts left as they are are linked, not copied."""
 import os
 import re
 import shutil
@@ -10,6 +10,9 @@ TOP = "yelm_rpe"
 source, target = sys.argv[1:3]
 shutil.rmtree(target, ignore_errors=True)
 os.makedirs(os.path.join(target, "eco"))
+eco = os.path.join(source, "eco")
+for name in os.listdir(eco) if os.path.isdir(eco) else []:
+    os.symlink(os.path.abspath(os.path.join(eco, name)), os.path.join(target, "eco", name))
 for name in os.listdir(source):
     path = os.path.abspath(os.path.join(source, name))
     if name in ("eco", "manifest.json"):

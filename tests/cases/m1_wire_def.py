@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bad case for scripts/frozen_except.py: a B0 DEF with one M1 wire added to a net.
+"""Bad case for scripts/frozen_except.py: a respin DEF with one M1 wire added to a net.
 
 Writes a copy of the DEF in which the named net's routing gains an M1 path of 0.5 um
 from one of its V1 vias, so that the only M1 difference besides the respin's vias is
