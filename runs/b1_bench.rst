@@ -351,6 +351,68 @@ machine (load average up to 19 on 15 cores): 1 min 55 s for the four bench
 builds and 6 min 8 s for the runs. ``make regress-bad`` still fails on each
 of its three bad cases.
 
+Surviving mutant
+----------------
+
+The sign-off's mutant check on the two B1 configurations passed with one
+survivor:
+
+.. code-block:: text
+
+   survivor 24 (all): build/b1/rtl/rpe_replica_table.sv:466: '|(slot_valid & slot_waited)' stuck at 0, in the logic of u_replica_table.event_stall
+
+With the term at 0, a timeout event that has waited a cycle no longer holds
+A-IN, so it reaches A-MAT only in a cycle in which no sub-acknowledgment there
+could match. Under a stream of counted sub-acknowledgments it then waits as
+long as the stream lasts, and a message can expire later than ``TIMEOUT + 6``
+us after its header (interface manual, Replica timeouts). No run kept a match
+in every cycle for long. The workload's stream leaves a cycle without one
+whenever B1 passes the lost message's entry, and the DR-16 phase of
+``timeouts`` sends one write every 5 to 6 cycles.
+
+The ``workload`` run now ends with three lost messages behind 13 us of
+sub-acknowledgments accepted and counted in every cycle, sent in order behind
+a backlog that covers B1's lost header cycles (Yelm-RPE testbench, Timeouts
+behind a full acknowledgment stream). The lost messages complete 2.62 to 3.86
+us after their header on every RTL, against the bound of 8 us at ``TIMEOUT``
+2, with ``ack_ready`` low in 3 cycles of the stream. The mutation was made by
+hand in copies of the B1 and A0 RTL, and the run fails on both at both
+periods and passes on the RTL as released:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - RTL
+     - period (ns)
+     - first failure in the new phase
+   * - B1
+     - 1.111
+     - ``cycle 32944 (workload): completion of cookie 5cc900001710 overdue``,
+       then at cycle 35550 ``lost message of cookie 5cc900001710 not expired
+       8 us after its header``
+   * - B1
+     - 1.000
+     - ``cycle 36480``, the same for cookie ebbf000019c0, not expired at
+       cycle 39394
+   * - A0
+     - 1.111
+     - ``cycle 37584``, the same for cookie 325200001af4, not expired at
+       cycle 40197
+   * - A0
+     - 1.000
+     - ``cycle 36336``, the same for cookie 731c00001993, not expired at
+       cycle 39255
+
+On the A0 copy at 1.111 ns the earlier lost sub-acknowledgment of the run
+already fails at cycle 28656. On B1 the run now takes 39,916 cycles and
+2.2 s (``make sim-b1``), and on grade B1 43,016 cycles and 1.8 s (``make
+sim-b1-1g``), well inside its watchdog of 120,000 cycles and the sign-off's
+40 s. ``make regress`` again gives 910 passes and the 6 listed misses, with
+the workload at most 43,016 cycles, and the sign-off's bench check on the B1
+configuration passes 16 of 16 items. The mutant check itself was not run
+again.
+
 Not checked
 -----------
 

@@ -287,6 +287,9 @@ module yelm_rpe_tb;
   longint      window_headers = 0;
   longint      window_acks = 0;
   longint      window_gaps = 0;
+  longint      window_ack_idle = 0;
+  longint      window_ack_held = 0;
+  longint      window_bank_acks [4];
   bit          ready_run_check = 1'b0;
   int          ready_low_run = 0;
   int          ready_low_worst = 0;
@@ -334,6 +337,7 @@ module yelm_rpe_tb;
   logic [8:0]  reuse_lap [$];
   longint      dropped_cookie = -1;
   int          dropped_id = -1;
+  longint      dropped_cycle = 0;
   longint      held_cycle = 0;
   longint      descriptors_accepted = 0;
   longint      tick_seen_cycle = 0;
@@ -1719,6 +1723,12 @@ module yelm_rpe_tb;
 
     // transport engine model
 
+    function int ack_bank_of(logic [127:0] data);
+      ack_t a;
+      a = ack_t'(data);
+      return int'(a.msg_id[1:0]);
+    endfunction
+
     function void pool_add(logic [127:0] data, int delay);
       pool_data.push_back(data);
       pool_release.push_back(cycle + longint'(delay));
@@ -1756,6 +1766,7 @@ module yelm_rpe_tb;
         drop_next--;
         if (slot >= 0) dropped_cookie = longint'(write_desc[slot].cookie);
         dropped_id = int'(h.msg_id);
+        dropped_cycle = cycle;
         return;
       end
       if (chance(percent_drop)) return;
@@ -2501,6 +2512,88 @@ module yelm_rpe_tb;
         fail($sformatf("header stream lost %0d cycles around one lost acknowledgment", gaps));
     endtask
 
+    // Three messages are lost while counted acknowledgments are accepted in every cycle
+    // for 13 us, and each must expire within TIMEOUT + 6 us of its header. The
+    // acknowledgments return in order behind a backlog of about 80, built at half rate
+    // first, because on B1 every live entry that the head passes costs a header cycle,
+    // which would otherwise leave a gap at the port in which a waiting event goes.
+    task expiry_behind_ack_stream();
+      int timeout;
+      longint start;
+      longint bound;
+      longint accepted_before;
+      logic [31:0] acks_before;
+      logic [31:0] timeouts_before;
+      logic [47:0] lost_cookie [$];
+      longint lost_header [$];
+      bit lost_late [$];
+      timeout = 2;
+      bound = us_cycles(real'(timeout + 6));
+      reg_write(REG_TIMEOUT, 32'(timeout));
+      check_registers();
+      acks_before = count_ack;
+      timeouts_before = count_timeout;
+      accepted_before = acks_accepted;
+
+      // backlog
+      transport_defaults();
+      ack_in_order = 1'b1;
+      ack_delay_min = 4;
+      ack_delay_max = 4;
+      ack_spacing = 2;
+      feed_extents_max = 2;
+      feeding = 1'b1;
+      step(160);
+      ack_spacing = 0;
+      step(100);
+
+      // stream with three losses 1 us apart
+      window_cycles = 0;
+      window_headers = 0;
+      window_acks = 0;
+      window_gaps = 0;
+      window_ack_idle = 0;
+      window_ack_held = 0;
+      for (int b = 0; b < 4; b++) window_bank_acks[b] = 0;
+      window_on = 1'b1;
+      start = cycle;
+      for (int i = 0; i < 3; i++) begin
+        dropped_cookie = -1;
+        drop_next = 1;
+        while (dropped_cookie < 0) step(1);
+        lost_cookie.push_back(48'(dropped_cookie));
+        lost_header.push_back(dropped_cycle);
+        lost_late.push_back(1'b0);
+        step(int'(us_cycles(1.0)));
+      end
+      while (cycle < start + us_cycles(13.0)) begin
+        step(1);
+        foreach (lost_cookie[i])
+          if (!lost_late[i] && !cookies_done.exists(lost_cookie[i]) && cycle > lost_header[i] + bound) begin
+            fail($sformatf("lost message of cookie %h not expired %0d us after its header, under a stream of counted acknowledgments",
+                           lost_cookie[i], timeout + 6));
+            lost_late[i] = 1'b1;
+          end
+      end
+      window_on = 1'b0;
+      feeding = 1'b0;
+      $display("ack stream: %0d cycles, %0d acknowledgments accepted (banks %0d %0d %0d %0d), %0d cycles with ack_ready low, %0d without one offered, %0d cycles without a header",
+               window_cycles, window_acks, window_bank_acks[0], window_bank_acks[1], window_bank_acks[2], window_bank_acks[3],
+               window_ack_held, window_ack_idle, window_gaps);
+      if (window_ack_idle != 0) fail($sformatf("bench: acknowledgment stream ran dry in %0d cycles", window_ack_idle));
+      foreach (lost_cookie[i]) begin
+        if (!cookies_done.exists(lost_cookie[i])) continue;
+        $display("lost message %0d: completed %0.2f us after its header (TIMEOUT %0d, bound %0d us)", i,
+                 real'(longint'(cookies_done[lost_cookie[i]]) - lost_header[i]) / cycles_per_us, timeout, timeout + 6);
+        if (!write_done_timeout(lost_cookie[i])) fail($sformatf("write of cookie %h completed without timeout", lost_cookie[i]));
+      end
+      wait_quiet();
+      check_registers();
+      if (count_ack - acks_before != 32'(acks_accepted - accepted_before) || count_timeout - timeouts_before != 32'd3)
+        fail($sformatf("ack stream: %0d acknowledgments accepted, ACK_COUNT rose by %0d and TIMEOUT_COUNT by %0d (3 lost)",
+                       acks_accepted - accepted_before, count_ack - acks_before, count_timeout - timeouts_before));
+    endtask
+
     task run_workload();
       longint dropped_start;
       int headers_b;
@@ -2547,6 +2640,8 @@ module yelm_rpe_tb;
       feeding = 1'b0;
       wait_quiet();
       check_registers();
+
+      expiry_behind_ack_stream();
     endtask
 
     task directed_registers();
@@ -4620,6 +4715,9 @@ module yelm_rpe_tb;
           if (rep_valid === 1'b1) window_headers++;
           else window_gaps++;
           if (ack_valid && ack_ready === 1'b1) window_acks++;
+          if (!ack_valid) window_ack_idle++;
+          else if (ack_ready !== 1'b1) window_ack_held++;
+          else window_bank_acks[ack_bank_of(ack_data)]++;
         end
         if (ready_run_check && enable && host_desc_valid) begin
           if (host_desc_ready !== 1'b1) begin
