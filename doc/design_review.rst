@@ -15,12 +15,15 @@ the B0 sign-off's open item, after release 1.0. DR-23 to DR-27 come from a
 review of the plan for the 1.0 GHz grade ``yelm_rpe_1g`` (Yelm-RPE
 specification, 1.0 GHz grade), and DR-28 and DR-29 from its release as a
 drop-in for A0. DR-30 comes from the late-acknowledgment run written for
-DR-24.
+DR-24, DR-31 to DR-33 from a review of the plan of stepping B1 (Yelm-RPE
+specification, Stepping B1), and DR-34 and DR-35 from the bench's late runs
+while B1 was made.
 
 Bench runs are named by their plusarg (``+test=NAME``). Layout runs are the
 first placement, the first full pass to GDS and sign-off, the floorplan
-check, the spare check and the B0 run (the respin on the frozen A0 layout and
-its sign-off).
+check, the spare check, the B0 run (the respin on the frozen A0 layout and
+its sign-off) and the B1 runs (the respins on the B0 and grade layouts and
+their sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -399,13 +402,79 @@ its sign-off).
        passed on every lap, and a copy inside the bound can then meet its
        entry in its own lap and be counted against a new message.
      - high
-     - None in this release: the RTL is unchanged. The bound holds only while
-       no message stays live for a lap, which a lost sub-acknowledgment
-       breaks.
-     - Listed miss ``+test=late_acks +lose=10000`` in ``make regress`` on the
-       three RTLs at both periods: with one sub-acknowledgment in 10,000
-       lost, copies are counted 516.1 us after their header at 1.000 ns and
-       574.2 us after it at 1.111 ns. Open.
+     - A0, B0 and the grade stay as released, and their bound holds only
+       while no message stays live for a lap (integration notes, Late
+       sub-acknowledgments while messages wait for their timeout). B1 and
+       grade B1 are metal-only respins of the B0 and grade layouts whose head
+       offers only itself and moves at most one entry a cycle, so every lap
+       takes at least 1,024 cycles (specification, Ring and lap and Stepping
+       B1).
+     - Closed on B1 and grade B1 by the B1 late runs,
+       ``+test=late_acks +stepping=b1`` with ``+lose=10000``, with
+       ``+lose=1500 +timeout=240`` and with ``+hold=3`` in ``make regress``
+       (the first also as ``make late-acks-b1`` and
+       ``make late-acks-1g-b1``), which pass on the B1 RTL at 1.111 and
+       1.000 ns. They drop the copies at the bound and just inside
+       it, count the copy at the lap wrap as predicted, and measure the
+       shortest lap and the header cycles lost. Open on A0, B0 and the grade:
+       the listed miss ``+test=late_acks +lose=10000`` in ``make regress`` on
+       their RTL at both periods is unchanged, with copies counted 516.1 us
+       after their header at 1.000 ns and 574.2 us after it at 1.111 ns.
+   * - DR-31
+     - The late run sent a held copy only when its entry was taken in the
+       copy's own lap. On a correct B1 an entry held by a lost message is
+       passed and not taken, so the run would fail B1. At 1 in 10,000 lost
+       about one such clash is expected in each group of 48 copies.
+     - high
+     - With ``+stepping=b1`` the bench predicts such a copy from its model:
+       the entry stays live and the copy is dropped. Its predictions for A0,
+       B0 and the grade are unchanged.
+     - The B1 late runs of DR-30 pass at both periods, and the listed miss
+       on A0, B0 and the grade fails as before.
+   * - DR-32
+     - Losing 1 in 1,000 with ``TIMEOUT`` at 240 holds about 180 to 195 of
+       the 208 write tags, because each lost message keeps its write's tag
+       until it times out. Descriptor intake then stalls, and the run
+       measures the tracker rather than the allocator.
+     - medium
+     - The loss rate is the highest that keeps write tags free, derived from
+       ``TIMEOUT``, the tags and the writes in flight (run record of the B1
+       bench). 200 or more entries are held live by losing every message of
+       a few writes of 99 messages each (``+hold=N``), which hold only N
+       tags.
+     - The B1 late runs of DR-30 at the derived loss rate and with 200 or
+       more entries live across three laps, at both periods.
+   * - DR-33
+     - Adding the respins to the landing checks would route A0 and the grade
+       there and run two more proofs of a final netlist, about 26 minutes or
+       more on top of the 1,056 s that the landing checks take.
+     - medium
+     - The respins, their proofs and the frozen checks stay in
+       ``make signoff``. The landing checks run the B1 bench's listed runs at
+       both periods (``make sim-b1``, ``make sim-b1-1g``) and ``make regress``,
+       which holds every B1 late run.
+     - ``b1-layout``, ``1g-b1-layout``, ``b1-equiv``, ``1g-b1-equiv`` and the
+       sign-off of both respins with their frozen checks in ``make signoff``.
+       The B1 listed runs and the regression in the landing checks.
+   * - DR-34
+     - The late run under loss waited 30,000 cycles at its end for the last
+       lost messages, which time out 200 us after their header, so it could
+       not pass on any RTL. On A0, B0 and the grade it failed earlier, on the
+       copy counted inside the bound, so the listed miss hid it.
+     - medium
+     - Once its copies are done, a run with lost messages writes ``TIMEOUT``
+       1, so that the messages still live expire within a few microseconds
+       (run record of the B1 bench).
+     - The B1 late runs of DR-30 end quiet at both periods, and the listed
+       miss on A0, B0 and the grade still fails first on the counted copy.
+   * - DR-35
+     - The check that a copy of the last lap before the bound found its
+       entry taken in that lap could never fail: the copy was sent at the
+       bound in the same cycle as the check, which looked for a later cycle.
+     - medium
+     - The check fails at the bound on every stepping.
+     - ``make sim-b1-mismatch``: the B0 bench with 297 entries held fails on
+       the B1 RTL with "entry not taken in the last lap".
 
 The review also recomputed and found sound: the forward and return latencies
 of 9 and 5 cycles against 12 and 6, the lead of each tracker increment over

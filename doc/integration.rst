@@ -2,9 +2,9 @@ Yelm-RPE integration notes
 ==========================
 
 ``yelm_rpe`` is delivered to the chip as one flat hard block in ASAP7, with
-its GDS, LEF abstract, Liberty, netlist, SPEF and SDC. Steppings A0 and B0
-share the outline, the pins and the power grid, and differ only in V1 and the
-layers above it. The block contains 19 SRAM macros with abstract and
+its GDS, LEF abstract, Liberty, netlist, SPEF and SDC. Steppings A0, B0
+and B1 share the outline, the pins and the power grid, and differ only in V1
+and the layers above it. The block contains 19 SRAM macros with abstract and
 typical-only views, and draws nothing above M7.
 
 The outline, pins, straps and scan chains below were read from the final
@@ -534,8 +534,8 @@ Late sub-acknowledgments while messages wait for their timeout
 
 The bounds of 580 us (A0 and B0) and 520 us (the grade) on a late
 sub-acknowledgment assume that each lap of the replica table ring takes
-1,024 cycles. The allocator passes a live entry and takes the entry after it
-in the same cycle, so every message that is still live when the head comes
+1,024 cycles. Their allocator passes a live entry and takes the entry after
+it in the same cycle, so every message that is still live when the head comes
 round shortens that lap by one cycle. A lost sub-acknowledgment keeps its
 message live until it times out, and the head passes it on every lap until
 then. 512 laps therefore take at least 512 x (1,024 - N) cycles, where N is
@@ -546,11 +546,75 @@ The late-acknowledgment run of the bench shows it (``+test=late_acks
 +lose=10000``, a listed miss of ``make regress``): with one sub-acknowledgment
 in 10,000 lost and ``TIMEOUT`` at 200, a copy was counted against a new
 message in its entry 516.1 us after its header at 1.000 ns and 574.2 us after
-it at 1.111 ns. The RTL is unchanged in this release (Yelm-RPE design review,
-DR-30). Until it changes, a chip whose transport engine can deliver a copy
-close to the bound should hold it to 512 x (1,024 - N) cycles, with N taken
-from its loss rate and ``TIMEOUT``, or lower ``TIMEOUT`` so that fewer
-messages stay live for a lap.
+it at 1.111 ns. A0, B0 and the grade stay as released (Yelm-RPE design
+review, DR-30). A chip that uses one of them, and whose transport engine can
+deliver a copy close to the bound, should hold it to 512 x (1,024 - N)
+cycles, with N taken from its loss rate and ``TIMEOUT``, or lower ``TIMEOUT``
+so that fewer messages stay live for a lap. B1 and grade B1 keep the full
+bound (Stepping B1 and grade B1).
+
+Stepping B1 and grade B1
+------------------------
+
+B1 is a metal-only respin of the routed B0 database, and grade B1 of the
+grade's routed database of release 1.2. Each moves 24 input pins in the
+replica table's allocator and takes no spare cell, so its cells, front-end
+layers and M1 are those of its start layout. The outline, pins, power grid,
+port budgets and delivered views of B1 are those of B0, and those of grade B1
+are the grade's. Grade B1 therefore takes
+A0's place in a chip as the grade does (Taking the grade in A0's place).
+Software sees the function of B0, or of the grade, with the allocator rule of
+the interface manual (Stepping B1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - layout
+     - ``clk``
+     - latest delivery of a sub-acknowledgment
+   * - A0, B0
+     - 1.111 ns
+     - 580 us while no message stays live for a lap, and otherwise
+       512 x (1,024 - N) cycles (Late sub-acknowledgments while messages
+       wait for their timeout)
+   * - grade
+     - 1.000 ns
+     - 520 us while no message stays live for a lap, and otherwise
+       512 x (1,024 - N) cycles
+   * - B1
+     - 1.111 ns
+     - 580 us, whatever is live
+   * - grade B1
+     - 1.000 ns
+     - 520 us, whatever is live
+
+The rule on reusing a GENERATION value does not depend on the allocator and
+stays as stated for each layout.
+
+The ``ID`` register reads 0x59525045 on A0, B0, B1, the grade and grade B1.
+The block has no register that shows its stepping, and B1 adds none. A chip
+that must know which bound applies tells B1 from B0, and grade B1 from the
+grade, by its own revision identification, outside this block.
+
+On B1 and grade B1 each live entry that the allocator passes costs one header
+cycle while a header is waiting. B0 and the grade pass a single live entry at
+no cost, so a chip that loses sub-acknowledgments sees slightly fewer headers
+per cycle on B1. In the late run with one
+sub-acknowledgment in 10,000 lost, the bench counted 7,478 live entries
+passed at 1.111 ns and 8,103 at 1.000 ns over about 515 laps, each costing
+one header cycle, for 985.7 and 984.5 headers per 1,000 cycles against 1,000
+with nothing lost. With 297 entries held live, headers fell to 709.96 per
+1,000 cycles, which is 1,000 x (1,024 - 297) / 1,024 (run record of the B1
+bench).
+
+The timing figures of Clocks and resets and of Taking the grade in A0's place
+are those of the start layouts. In the sign-off of each respin (run record of
+release 1.4) B1 has the setup, hold, IR drop and power of B0: +42.4 ps at SS
+and +2.9 ps at FF in func and shift, 1.07% of VDD and 1.14% of VSS, and
+57.2 mW. Grade B1 has +26.4 ps of setup at SS against the grade's +26.8
+ps, because the clock arrival that sets its input budget rose by 0.4 ps, and
+the grade's hold (+8.5 ps), IR drop and power.
 
 Estimates
 ---------

@@ -327,6 +327,14 @@ different lap. The entry's lap wraps after 512 passes of the ring, at least
 than 580 us after its header left, and software must not use a GENERATION
 value again within 580 us of leaving it.
 
+Stepping B1 holds the late-delivery bound whatever is live, because each of
+its passes takes at least 1,024 cycles (Stepping B1). On A0 and B0 each live
+entry that the allocator passes shortens its pass by one cycle, so the bound
+holds only while no message stays live for a pass, which a lost
+sub-acknowledgment breaks. The bound that holds on those steppings under loss
+is given in the Yelm-RPE integration notes (Late sub-acknowledgments while
+messages wait for their timeout).
+
 Replica timeouts
 ----------------
 
@@ -756,6 +764,39 @@ Sticky residue bit
 Traffic need not flow for the bit to be cleared or read: the bit is clocked
 in every cycle, so a clearing write takes effect while the block is idle.
 
+Stepping B1
+-----------
+
+Stepping B1 changes the allocator rule below and nothing else, so it behaves
+as Stepping B0 in every other respect. Grade B1 makes the same change to the
+1.0 GHz grade and otherwise behaves as the grade. The ``ID`` register reads
+the same as on B0 and the grade.
+
+The allocator offers only the entry at its head. A free head is taken by the
+next header, or waits until one comes. A live head is passed in a cycle of
+its own, in which no header takes an entry. The head therefore moves at most
+one entry a cycle, and a pass of the ring takes 1,024 cycles plus the cycles
+in which the head is free and no header takes it. Headers carry consecutive
+``msg_id`` values, modulo 1,024, with the entries that were live when the
+head reached them left out, and ``lap`` counts up when ``msg_id`` wraps from
+1,023 to 0. An entry whose sub-acknowledgment or timeout is counted in the
+cycle before the head reaches it can also be left out.
+
+Each live entry that the head passes costs one header cycle while a header is
+waiting, and nothing while none is. The builder stalls only then, when all
+1,024 entries are live, or when the bank of the head's entry has two table
+writes waiting, as in B0. With N entries live through a pass, at most
+1,024 - N headers leave in 1,024 cycles, which is
+1,000 x (1,024 - N) / 1,024 headers per 1,000 cycles. With no entry live the
+block still sends one header and takes one sub-acknowledgment per cycle
+(Latency). Note that B0 and the grade pass a single live entry without losing
+a header cycle, so a stream with lost sub-acknowledgments runs slightly slower
+on B1 and grade B1.
+
+On B1 a sub-acknowledgment may arrive up to 580 us after its header left, and
+on grade B1 up to 520 us, whatever is live (Sub-acknowledgment, 1.0 GHz
+grade).
+
 1.0 GHz grade
 -------------
 
@@ -788,7 +829,9 @@ the ports do not change, but a time that this manual gives in microseconds of
 
 The transport engine must not deliver a sub-acknowledgment later than 520 us
 after its header left, and software must not use a GENERATION value again
-within 520 us of leaving it.
+within 520 us of leaving it. Grade B1 holds the late-delivery bound whatever
+is live, and the grade only while no message stays live for a pass of the
+ring, as for A0 and B0 (Sub-acknowledgment).
 
 ``TIMEOUT`` counts 1 us ticks of the coarse time from the ``ref_clk`` domain
 and the reset sweep counts cycles, so neither changes. The expiry window of

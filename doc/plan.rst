@@ -11,10 +11,11 @@ completion to the host.
 The block is one flat level, ``yelm_rpe``, built in ASAP7 at 900 MHz with
 about 50,000 placed cells and 19 SRAM macros. Stepping A0 is closed with spare
 cells in place. Stepping B0 is a metal-only respin of the routed A0 database
-that adds the two changes under Stepping B0. Packet formats, register fields
-and reset values, and the outcome of requests that meet at the ports are
-given in the Yelm-RPE interface manual, which this specification cites by
-section.
+that adds the two changes under Stepping B0. Stepping B1 and grade B1 are
+metal-only respins of the routed B0 and 1.0 GHz grade databases that correct
+the allocator (Stepping B1). Packet formats, register fields and reset
+values, and the outcome of requests that meet at the ports are given in the
+Yelm-RPE interface manual, which this specification cites by section.
 
 Function
 --------
@@ -592,15 +593,41 @@ Ring and lap
 ~~~~~~~~~~~~
 
 A message ID names one of the 1,024 replica table entries. The allocator's
-head moves through the entries in ID order, at most one entry a cycle, and
-passes over an entry whose live bit is set, so a lost sub-acknowledgment holds
-one entry and never the ring. A live head costs one cycle, and the builder
-stalls only then or when every entry is live. The lap is a 9-bit count of the
-head's passes, incremented when it wraps from 1,023 to 0, and an entry records
-the lap at which it was taken. A stale sub-acknowledgment can meet its entry
-in the same lap again only after 512 passes, at least
-512 x 1,024 x 1.111 ns = 582 us, which is the bound on late delivery in the
-interface manual (Sub-acknowledgment).
+head moves through the entries in ID order and passes over an entry whose
+live bit is set, so a lost sub-acknowledgment holds one entry and never the
+ring. The lap is a 9-bit count of the head's passes, incremented when it wraps
+from 1,023 to 0, and an entry records the lap at which it was taken. Live bits
+are looked up a cycle ahead from registered indexes. A clear in that cycle is
+missed, which only passes over an entry that has just become free.
+
+In steppings B1 and grade B1 the head offers only itself
+(``table_alloc_id`` is ``head_id`` and ``table_alloc_lap`` is ``head_lap``).
+A live head is passed in a cycle of its own, with ``table_alloc_ready`` low.
+The head steps one entry when a header takes it or when it is live, and
+otherwise stays. It therefore moves at most one entry a cycle in every case,
+and a lap takes 1,024 cycles plus the cycles in which the head is free and no
+header takes it. A stale sub-acknowledgment can meet its entry in the same lap
+again only after 512 passes, at least 512 x 1,024 x 1.111 ns = 582 us,
+whatever is live. That is the bound on late delivery in the interface manual
+(Sub-acknowledgment).
+
+Each live entry that the head passes costs one header cycle when the builder
+has a header waiting, and none otherwise. The builder stalls only then, when
+every entry is live, or when the bank queue is full (Live bits and holding
+queues). With N entries live through a lap, at most 1,024 - N headers leave
+in 1,024 cycles, so the rate falls to 1,000 x (1,024 - N) / 1,024 headers per
+1,000 cycles (902 for N = 100). With nothing live, headers and
+sub-acknowledgments stay at 1,000 per 1,000 cycles.
+
+In steppings A0 and B0 and the 1.0 GHz grade the allocator offers the entry
+after a live head in the same cycle, and with no take it steps two entries
+past two live ones (Yelm-RPE design review, DR-30). A single live entry then
+costs no header cycle, but each live entry passed can shorten its lap by one
+cycle. A lap takes at least 1,024 - N cycles, and 512 laps at least
+512 x (1,024 - N) cycles, so the bound of the interface manual holds on these
+layouts only while no message stays live for a lap. The integration notes
+(Late sub-acknowledgments while messages wait for their timeout) give the
+bound that a chip can rely on there.
 
 Live bits and holding queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -790,13 +817,111 @@ register, read data bit 2 into the response registers, and each tie on a
 spare input) carry no M1 wire, and each spare pin is reached through its own
 V1 with its own M2 stub.
 
+Stepping B1
+-----------
+
+Stepping B1 is stepping B0 with the allocator of Ring and lap, whose head
+moves at most one entry a cycle. It is a metal-only respin of the routed B0
+database. Grade B1 carries the same change on the grade's routed database of
+release 1.2 (1.0 GHz grade). A0, B0 and the grade stay as released, byte for
+byte. Each respin keeps the rules of Stepping B0: at most 30 gates, all taken
+from the layout's spare cells, no cell added, removed, resized or moved, the
+front-end layers and M1 identical, and V1 and above free to change.
+
+The allocator of A0 already holds every signal that the new rule reads, so
+the change is one of wiring alone. On each layout 24 input pins move, and no
+spare cell is taken. Each moved pin leaves the inverter and buffer tree of
+``head_live`` or ``second_live`` for a net already present at its cell or for
+an output of ``head_id``. The grade's cells differ from B0's, because it has
+its own synthesis, but its pins play the same roles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 10 10 10
+
+   * - role
+     - change
+     - pins on B0
+     - pins on the grade
+     - gates
+   * - ready and step
+     - ``table_alloc_ready`` falls for a live head alone, and the step no
+       longer skips the entry after a live head
+     - 3
+     - 3
+     - 0
+   * - message ID
+     - each of the ten message ID multiplexers takes its bit from
+       ``head_id``
+     - 20
+     - 20
+     - 0
+   * - lap
+     - the carry into ``table_alloc_lap`` at the wrap is removed, since no
+       second entry is offered
+     - 1
+     - 1
+     - 0
+   * - total
+     -
+     - 24
+     - 24
+     - 0 of 30
+
+The RTL of the change is the patch ``eco/allocator_step.patch`` to
+``rpe_replica_table.sv``, applied after the two patches of Stepping B0. The
+grade's RTL is the B0 RTL, so the B1 RTL serves both respins. The patch keeps
+the index registers two and three entries ahead of the head, because a
+metal-only change cannot remove their cells. Latency stays within 12 and 6
+cycles.
+
+The pins to move are listed by instance and pin in ``eco/allocator_b0.tcl``
+and ``eco/allocator_1g.tcl``. ``eco/allocator_rewire.tcl`` checks that each
+pin sits on the tree that its row names before any pin moves, then moves them
+and routes the changed nets on M2 to M7. Each final netlist is proven equal to
+the B1 RTL in two proofs that meet at the synthesized B1 netlist, as for B0,
+and again by the sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - B1
+     - grade B1
+   * - start database
+     - B0 final layout
+     - grade final layout
+   * - build folder
+     - ``build/b1/`` (also the B1 RTL and its synthesis)
+     - ``build/1g_b1/``
+   * - configuration
+     - ``signoff/yelm_rpe_b1.toml``, including the locked
+       ``signoff/yelm_rpe.limits.toml``
+     - ``signoff/yelm_rpe_1g_b1.toml``, including the locked
+       ``signoff/yelm_rpe_1g.limits.toml``
+   * - make targets
+     - ``b1-rtl``, ``b1-synth``, ``b1-room``, ``b1-layout``, ``b1-equiv``
+     - ``1g-b1-layout``, ``1g-b1-equiv``
+   * - bench
+     - ``+stepping=b1`` at 1.111 ns
+     - ``+stepping=b1`` at 1.000 ns
+
+``make b1-room`` reports the slack through the allocator cells to be rewired
+on both start databases before either respin is made. ``make signoff``
+builds, proves and signs off both respins with their frozen checks. The
+landing checks run the B1 bench's listed runs at both periods and the
+regression, which holds every B1 late run, and leave the respins, their proofs
+and the sign-off runs to ``make signoff`` (Yelm-RPE design review, DR-33).
+
 1.0 GHz grade
 -------------
 
 The grade ``yelm_rpe_1g`` is a new layout of the block for hosts that clock
 the DPU core at 1.0 GHz, and its top module stays ``yelm_rpe``. It is not a
 respin. It is built from RTL through GDS in its own outline, with spare cells
-for its later metal-only changes. It uses ``design_1g.json``,
+for its later metal-only changes, of which grade B1 is the first (Stepping
+B1). It uses ``design_1g.json``,
 ``constraints/yelm_rpe_1g.sdc``, ``flow/settings_1g.tcl`` and
 ``signoff/yelm_rpe_1g.toml``, which includes the locked
 ``signoff/yelm_rpe_1g.limits.toml``, and is built in ``build/1g/``.
@@ -842,8 +967,10 @@ budgets stay in picoseconds, because the neighbours are unchanged:
 
 The lap wraps after 512 x 1,024 x 1.000 ns = 524 us (Ring and lap), so the
 interface manual (1.0 GHz grade) sets 520 us for late sub-acknowledgments and
-for the reuse of a GENERATION value. A pass of the timeout pointer takes 1,792
-cycles (1.8 us), at most 4,352 cycles (4.4 us). ``TIMEOUT``, the tick and the
+for the reuse of a GENERATION value. Grade B1 keeps the late-delivery bound
+whatever is live, and the grade keeps it only while no message stays live for
+a lap. A pass of the timeout pointer takes 1,792 cycles (1.8 us), at most
+4,352 cycles (4.4 us). ``TIMEOUT``, the tick and the
 reset sweep do not change. Figures of synthesis and of the bench at 1.000 ns
 (run record of the grade's first full pass):
 
