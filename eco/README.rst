@@ -106,3 +106,15 @@ and ``build/1g_b1/flow/``. Each writes the nets that it changed and an empty
 list of spares beside its database, for the frozen check's exception and for
 ``make check-spares``. ``make b1-room`` reports the slack through the cells to
 be rewired, on both start databases.
+
+The sign-off compares each respin's final netlist with a reference netlist of
+the same function: B0's synthesized netlist with the allocator fix made by
+moving pins (``allocator_b0_synth.tcl``, ``make b1-reference``), and the
+grade's likewise (``allocator_1g_synth.tcl``, ``make 1g-b1-reference``).
+``scripts/netlist_pins.py`` moves the pins and checks each row as the respin
+does. A fresh synthesis of the B1 RTL (``make b1-synth``) leaves one register
+of the acknowledgment ingress undecided in that comparison, so it serves
+instead as the meeting point of the project's own proofs: ``make b1-equiv``
+and ``make 1g-b1-equiv`` hold each final netlist against it and against the
+RTL, and ``make b1-reference-equiv`` holds both reference netlists against
+it.
