@@ -75,9 +75,9 @@ def layer_index(layout, key):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--reference", "--reference", dest="reference", required=True,
+    parser.add_argument("--reference", "--a0", dest="reference", required=True,
                         help="GDS of the layout that the respin must keep below V1 (A0, or the grade)")
-    parser.add_argument("--respin", "--respin", dest="respin", required=True, help="GDS of the respin")
+    parser.add_argument("--respin", "--b0", dest="respin", required=True, help="GDS of the respin")
     parser.add_argument("--names", default="A0,B0", help="names of the two layouts in the report")
     parser.add_argument("--top", required=True)
     parser.add_argument("--platform", required=True, help="the kit's platform folder, for its layer names")
