@@ -326,3 +326,46 @@ counts global-route edges over the adjusted capacity.
      - as run 11
      - 0
      - 19,069 (A0, B0), 19,235 (grade)
+   * - B1 and grade B1 respins on the release 1.2 B0 and grade databases,
+       24 pins each, no spare
+     - ``b1_respin.rst``
+     - GDS, flow's timer: worst of each layout unchanged, +68.0 and +66.4
+       through the changed cells
+     - 0 (worst +40.3 B1, +11.4 grade B1)
+     - 0
+     - +6.0 (B1), +9.7 (grade B1)
+     - not run (incremental route of 20 nets each)
+     - 0
+     - 19,069 (B1), 19,235 (grade B1)
+   * - bench on B1: late runs under loss at both periods, 916-run regression
+     - ``b1_bench.rst``
+     - RTL: shortest lap 1,024 cycles in every B1 late run, listed misses
+       on A0, B0 and the grade as before
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not kept
+   * - sign-off run 12 (``make signoff``, clean checkout of 4e78c63), five
+       configurations
+     - ``release_1.4.rst``
+     - GDS, full sign-off, PASS: A0 29, B0 29, grade 29, B1 30, grade B1 30
+       checks; ``make signoff`` failed on B0's layer comparison, a usage
+       error of the project's script (fixed in 60f17d2)
+     - 0 (worst +42.3 A0, +42.4 B0 and B1, +26.8 grade, +26.4 grade B1)
+     - 0
+     - +2.9 (A0, B0, B1), +8.5 (grade, grade B1)
+     - as run 8 (A0, B0), as the grade's release (grade); 20 nets rerouted
+       (B1, grade B1)
+     - 0
+     - 19,069 (A0, B0, B1), 19,235 (grade, grade B1)
+   * - release runs of 4e78c63, five configurations
+     - ``release_1.4.rst``
+     - release bars: A0 PASS (30), B0 PASS (30), grade PASS (30), B1 PASS (31), grade B1 PASS (31)
+     - as run 12
+     - 0
+     - as run 12
+     - as run 12
+     - 0
+     - as run 12

@@ -11,7 +11,7 @@ yelm_rpe,exceptions,8
 yelm_rpe,hold_slack_ns,0.002863
 yelm_rpe,max_delays_ns,1
 yelm_rpe,period_ns,1.111
-yelm_rpe,power_mw,57.2412
+yelm_rpe,power_mw,57.3381
 yelm_rpe,setup_slack_ns,0.042294
 yelm_rpe,synth_cells,40106
 yelm_rpe,timed_endpoints,47983
@@ -28,7 +28,7 @@ yelm_rpe_1g,exceptions,8
 yelm_rpe_1g,hold_slack_ns,0.008459
 yelm_rpe_1g,max_delays_ns,1
 yelm_rpe_1g,period_ns,1
-yelm_rpe_1g,power_mw,64.7565
+yelm_rpe_1g,power_mw,64.8699
 yelm_rpe_1g,setup_slack_ns,0.026755
 yelm_rpe_1g,synth_cells,40030
 yelm_rpe_1g,timed_endpoints,47967
@@ -45,7 +45,7 @@ yelm_rpe_1g_b1,exceptions,8
 yelm_rpe_1g_b1,hold_slack_ns,0.008458
 yelm_rpe_1g_b1,max_delays_ns,1
 yelm_rpe_1g_b1,period_ns,1
-yelm_rpe_1g_b1,power_mw,64.7545
+yelm_rpe_1g_b1,power_mw,64.8042
 yelm_rpe_1g_b1,setup_slack_ns,0.026403
 yelm_rpe_1g_b1,synth_cells,40030
 yelm_rpe_1g_b1,timed_endpoints,47967
@@ -62,7 +62,7 @@ yelm_rpe_b0,exceptions,8
 yelm_rpe_b0,hold_slack_ns,0.002865
 yelm_rpe_b0,max_delays_ns,1
 yelm_rpe_b0,period_ns,1.111
-yelm_rpe_b0,power_mw,57.1974
+yelm_rpe_b0,power_mw,57.2912
 yelm_rpe_b0,setup_slack_ns,0.042398
 yelm_rpe_b0,synth_cells,40451
 yelm_rpe_b0,timed_endpoints,47985
@@ -79,7 +79,7 @@ yelm_rpe_b1,exceptions,8
 yelm_rpe_b1,hold_slack_ns,0.002865
 yelm_rpe_b1,max_delays_ns,1
 yelm_rpe_b1,period_ns,1.111
-yelm_rpe_b1,power_mw,57.198
+yelm_rpe_b1,power_mw,57.255
 yelm_rpe_b1,setup_slack_ns,0.042398
 yelm_rpe_b1,synth_cells,40451
 yelm_rpe_b1,timed_endpoints,47985

@@ -10,76 +10,92 @@ Stepping A0 is closed with spare cells, and stepping B0 is a metal-only
 respin of the routed A0 database that adds the epoch hit rule and the sticky
 residue bit. The speed grade `yelm_rpe_1g` is a new layout of the block with
 B0's function for hosts that clock the DPU core at 1.0 GHz, in A0's outline
-with its own spare cells.
+with its own spare cells. Stepping B1 and grade B1 are metal-only respins of
+the routed B0 and grade layouts that correct the replica table's allocator,
+so that the bound on a late sub-acknowledgment holds whatever is live.
 
 ![Routed layout](runs/layout.png)
 
 ## Targets and results
 
-The figures below come from sign-off run 11, `make signoff` on a clean
-checkout of commit dc30aa9 (release 1.3), and from the project's own checks
-that the same command ran on those layouts (`runs/release_1.3.rst`). The B0
+The figures below come from sign-off run 12, `make signoff` on a clean
+checkout of commit 4e78c63, and from the project's own checks
+that the same command ran on those layouts (`runs/release_1.4.rst`). The B0
 layout is built in the same run from the A0 database (`runs/b0_respin.rst`),
-and the grade's layout by its own flow (`runs/grade_first_pass.rst`); where
-the grade's limit differs from A0's it is given in its column. Every figure
-equals run 10's, and the netlists and DEF of A0, B0 and the grade equal
-those of release 1.2 byte for byte. A0 and the grade count one check more
-than in run 10, the faults check, which now has planted faults to catch.
-Setup is at SS (0.63 V, 100 C) and hold at FF, both with extracted parasitics
-and 5% OCV. Figures that involve the macros rest on their typical-only views
-and on the specification's macro power, so they are estimates.
+the grade's layout by its own flow (`runs/grade_first_pass.rst`), and B1 and
+grade B1 from the B0 and grade databases (`runs/b1_respin.rst`); where the
+grade's limit differs from A0's it is given in its column. The netlists and
+DEF of A0, B0 and the grade equal those of release 1.2 byte for byte, and
+their timing and cells equal run 11's. Their power rose by about 0.1 mW and
+their IR drop by under 0.01 mV, because the bench's workload, which gives the
+activity, now ends with a full stream of sub-acknowledgments. Setup is at SS (0.63 V, 100 C) and hold at FF, both with
+extracted parasitics and 5% OCV. Figures that involve the macros rest on
+their typical-only views and on the specification's macro power, so they are
+estimates.
 
-| target | limit | A0 (run 11) | B0 (run 11) | 1.0 GHz grade (run 11) |
-| --- | --- | --- | --- | --- |
-| verdict of the sign-off command | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 | PASS, 29 checks (frozen with its listed exception, see below); release run PASS, 30 | PASS, 29 checks; release run PASS, 30 |
-| setup, func, SS | 900 MHz (1.111 ns) | +42.3 ps | +42.4 ps | +26.8 ps at 1.0 GHz (1.000 ns) |
-| hold, FF, func and shift | 0 | +2.9 ps | +2.9 ps | +8.5 ps |
-| setup, shift (100 MHz), SS | 0 | +769.3 ps | +769.3 ps | +862.6 ps |
-| static IR drop, each rail | 3% | 1.07% VDD, 1.14% VSS (8.0 mV) | 1.07% VDD, 1.14% VSS (8.0 mV) | 1.19% VDD, 1.28% VSS (9.0 mV), macros at 2.23 and 3.34 mW |
-| power, typical corner, workload | none set | 57.2 mW, 42.1 mW of it the macros | 57.2 mW, 42.1 mW of it the macros | 64.8 mW at 1.0 GHz, 46.9 mW of it the macros |
-| placed cells | about 50,000 (estimate), 100,000 at most | 49,697, of them 3,295 hold cells | 49,697, no cell added, removed, resized or moved | 49,968 |
-| SLVT share | 28% of cells | 2.8% | 2.8% | 8.9% |
-| utilization of the L-shaped core | 53% at synthesis | 53.3% at synthesis, 59.2% routed | the same | 53.4% at synthesis, 59.7% routed |
-| die | at most 39,383 um2 | 39,382 um2 (198.45 um square) | the same outline | 39,382 um2, A0's outline, held by the grade's locked die goal |
-| spare cells | 2 to 3% of instances, within about 15 um | 1,316 in 94 clusters, 2.65%, every free row within 13.5 um | 16 taken by the epoch change, 11 by the sticky bit (at most 30 each) | 1,176 in 84 clusters, 2.35%, every free row within 14.3 um |
-| abstract and timing-model pins against A0 | the grade takes A0's place | the reference | the same abstract | equal by the drop-in check: 756 pins, 14 blockage shapes, supply pins, pins of 6 of 6 models |
-| M1 and the layers below it | identical in A0 and B0 | | identical by the layer comparison; the frozen check passes with 58 nets excepted, whose only M1 difference is V1 vias | does not apply: a layout of its own |
-| clock insertion delay, all sinks, SS | 400 ps | 286 to 329 ps | the same tree | 357 to 394 ps |
-| clock skew, all sinks with the macros | 55 ps at each corner | 43 ps at SS, 31 ps at TT, 28 ps at FF | the same tree | 36 ps at SS, 28 ps at TT, 24 ps at FF |
-| clock-tree slew, every pin, corner and mode | 60 ps | 53.4 ps at SS | the same tree | 55.0 ps at SS |
-| port registers from the mean arrival | 5% of the period | 17.6 ps | 17.5 ps | 15.3 ps |
-| DRC and router | no marker beyond a stock block's | 0 and 0 | 0 and 0 | 0 and 0 |
-| scan | 16 chains shift on the final netlist | all 16 | all 16 | all 16 |
-| control outputs after reset | none unknown | none, on the RTL and the final netlist | none, on the B0 RTL and netlist | none, on the grade's RTL and netlist |
-| equivalence with the RTL | proved | proved | proved, in the sign-off and by the project's two-step proof | proved |
-| hit and completion latency | 12 and 6 cycles | 9 and 5 cycles | 9 and 5 cycles | 9 and 5 cycles at 1.000 ns |
-| throughput | 1,000 headers and acknowledgments per 1,000 cycles | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches |
-| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| bench regression | every run passes | random and phase, seeds 1 to 50, the 12 listed runs and the late-acknowledgment run, at 1.111 and 1.000 ns: 226 of 226, and the listed miss failing as listed at both periods | the same on the B0 RTL: 226 of 226, listed miss as listed | the same on the grade's RTL: 226 of 226, listed miss as listed |
-| planted faults of the acknowledgment match | each caught | 3 of 3 | none entered | 3 of 3 |
-| late sub-acknowledgment bound | 580 us (A0, B0), 520 us (grade) | held while every acknowledgment returns (copies dropped at 580.0 and 579.1 us, alias at 582.5 us); fails with losses, see Status | the same | held while every acknowledgment returns (520.0 and 519.2 us, alias at 524.3 us); fails with losses |
+| target | limit | A0 (run 12) | B0 (run 12) | 1.0 GHz grade (run 12) | B1 (run 12) | grade B1 (run 12) |
+| --- | --- | --- | --- | --- | --- | --- |
+| verdict of the sign-off command | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 | PASS, 29 checks (frozen with its listed exception, see below); release run PASS, 30; layer comparison failed on a script error in run 12, see Status | PASS, 29 checks; release run PASS, 30 | PASS, 30 checks (frozen against B0 with its listed exception); release run PASS, 31 | PASS, 30 checks (frozen against the grade with its listed exception); release run PASS, 31 |
+| setup, func, SS | 900 MHz (1.111 ns) | +42.3 ps | +42.4 ps | +26.8 ps at 1.0 GHz (1.000 ns) | +42.4 ps | +26.4 ps at 1.0 GHz (1.000 ns) |
+| hold, FF, func and shift | 0 | +2.9 ps | +2.9 ps | +8.5 ps | +2.9 ps | +8.5 ps |
+| setup, shift (100 MHz), SS | 0 | +769.3 ps | +769.3 ps | +862.6 ps | +769.3 ps | +862.6 ps |
+| static IR drop, each rail | 3% | 1.07% VDD, 1.14% VSS (8.0 mV) | 1.07% VDD, 1.14% VSS (8.0 mV) | 1.19% VDD, 1.28% VSS (9.0 mV), macros at 2.23 and 3.34 mW | 1.07% VDD, 1.14% VSS (8.0 mV) | 1.19% VDD, 1.28% VSS (9.0 mV), as the grade |
+| power, typical corner, workload | none set | 57.3 mW, 42.1 mW of it the macros | 57.3 mW, 42.1 mW of it the macros | 64.9 mW at 1.0 GHz, 46.9 mW of it the macros | 57.3 mW, 42.1 mW of it the macros | 64.8 mW at 1.0 GHz, 46.9 mW of it the macros |
+| placed cells | about 50,000 (estimate), 100,000 at most | 49,697, of them 3,295 hold cells | 49,697, no cell added, removed, resized or moved | 49,968 | 49,697, no cell added, removed, resized or moved against B0 | 49,968, no cell added, removed, resized or moved against the grade |
+| SLVT share | 28% of cells | 2.8% | 2.8% | 8.9% | 2.8% | 8.9% |
+| utilization of the L-shaped core | 53% at synthesis | 53.3% at synthesis, 59.2% routed | the same | 53.4% at synthesis, 59.7% routed | the same | the same as the grade |
+| die | at most 39,383 um2 | 39,382 um2 (198.45 um square) | the same outline | 39,382 um2, A0's outline, held by the grade's locked die goal | the same outline | the grade's outline |
+| spare cells | 2 to 3% of instances, within about 15 um | 1,316 in 94 clusters, 2.65%, every free row within 13.5 um | 16 taken by the epoch change, 11 by the sticky bit (at most 30 each) | 1,176 in 84 clusters, 2.35%, every free row within 14.3 um | none taken by the allocator change (0 of 30); B0's 27 stay used | none taken by the allocator change (0 of 30) |
+| abstract and timing-model pins against A0 | the grade takes A0's place | the reference | the same abstract | equal by the drop-in check: 756 pins, 14 blockage shapes, supply pins, pins of 6 of 6 models | the same abstract | equal by the drop-in check, as the grade |
+| M1 and the layers below it | identical in A0 and B0 |  | identical by the layer comparison; the frozen check passes with 58 nets excepted, whose only M1 difference is V1 vias | does not apply: a layout of its own | identical to A0 by the layer comparison; the frozen check against B0 passes with 19 nets excepted | identical to the grade by the layer comparison; the frozen check against the grade passes with 19 nets excepted |
+| clock insertion delay, all sinks, SS | 400 ps | 286 to 329 ps | the same tree | 357 to 394 ps | the same tree | the grade's tree |
+| clock skew, all sinks with the macros | 55 ps at each corner | 43 ps at SS, 31 ps at TT, 28 ps at FF | the same tree | 36 ps at SS, 28 ps at TT, 24 ps at FF | the same tree | the grade's tree |
+| clock-tree slew, every pin, corner and mode | 60 ps | 53.4 ps at SS | the same tree | 55.0 ps at SS | the same tree | the grade's tree |
+| port registers from the mean arrival | 5% of the period | 17.6 ps | 17.5 ps | 15.3 ps | 17.5 ps | 15.3 ps |
+| DRC and router | no marker beyond a stock block's | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| scan | 16 chains shift on the final netlist | all 16 | all 16 | all 16 | all 16 | all 16 |
+| control outputs after reset | none unknown | none, on the RTL and the final netlist | none, on the B0 RTL and netlist | none, on the grade's RTL and netlist | none, on the B1 RTL and netlist | none, on the B1 RTL and the grade B1 netlist |
+| equivalence with the RTL | proved | proved | proved, in the sign-off and by the project's two-step proof | proved | proved, in the sign-off against B0's synthesis with the same pin moves, and by the project's two-step proof | proved, in the sign-off against the grade's synthesis with the same pin moves, and by the project's two-step proof |
+| hit and completion latency | 12 and 6 cycles | 9 and 5 cycles | 9 and 5 cycles | 9 and 5 cycles at 1.000 ns | 9 and 5 cycles | 9 and 5 cycles at 1.000 ns |
+| throughput | 1,000 headers and acknowledgments per 1,000 cycles | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| bench regression | every run passes | random and phase, seeds 1 to 50, the 12 listed runs and the late-acknowledgment run, at 1.111 and 1.000 ns: 226 of 226, and the listed miss failing as listed at both periods | the same on the B0 RTL: 226 of 226, listed miss as listed | the same on the grade's RTL: 226 of 226, listed miss as listed | random and phase, seeds 1 to 50, the 12 listed runs, the late-acknowledgment run and the three late runs under loss, at 1.111 and 1.000 ns on the B1 RTL: 232 of 232 | the same B1 RTL at 1.000 ns (in the B1 column) |
+| planted faults of the acknowledgment match | each caught | 3 of 3 | none entered | 3 of 3 | 3 of 3, and the restored allocator caught by the late run under loss | 3 of 3, and the restored allocator caught by the late run under loss |
+| late sub-acknowledgment bound | 580 us (A0, B0), 520 us (grade) | held while every acknowledgment returns (copies dropped at 580.0 and 579.1 us, alias at 582.5 us); fails with losses, see Status | the same | held while every acknowledgment returns (520.0 and 519.2 us, alias at 524.3 us); fails with losses | held with losses: copies dropped at 580.0 and 579.1 us, alias at 582.5 us, every lap at least 1,024 cycles with 1 in 10,000, 1 in 1,500 lost and 297 entries held live | held with losses: 520.0 and 519.2 us, alias at 524.3 us, every lap at least 1,024 cycles |
 
 ## Status
 
-Release 1.3 is commit dc30aa9. The steppings A0 and B0 and the 1.0 GHz
-grade are signed off at the requirements' targets: in run 11 the command
-gave `SIGNOFF PASS yelm_rpe: 29 passed`, `SIGNOFF PASS yelm_rpe_b0: 29
-passed` and `SIGNOFF PASS yelm_rpe_1g: 29 passed`, the project's own checks
-of all three passed on the same layouts, the rebuild check found all three
-equal to release 1.2, and the many-seed regression passed 678 runs with its
-6 listed misses failing as listed. The release runs of the command on the
-three configurations came out as `SIGNOFF PASS yelm_rpe: 30 passed`,
-`SIGNOFF PASS yelm_rpe_b0: 30 passed` and `SIGNOFF PASS yelm_rpe_1g: 30
-passed` (`runs/release_1.3.rst`, with the wall time of each step). The block
-is one flat level, so flat timing across a hierarchy does not arise.
+Release 1.3 (commit dc30aa9) is the latest release. Release 1.4 is not
+named yet, because its sign-off run failed one project check. Sign-off run
+12, `make signoff` on a clean checkout of commit 4e78c63, gave `SIGNOFF PASS
+yelm_rpe: 29 passed`, `SIGNOFF PASS yelm_rpe_b0: 29 passed`, `SIGNOFF PASS
+yelm_rpe_1g: 29 passed`, `SIGNOFF PASS yelm_rpe_b1: 30 passed` and `SIGNOFF
+PASS yelm_rpe_1g_b1: 30 passed`. The project's own checks of A0, the grade,
+B1 and grade B1 passed, the rebuild check found A0, B0 and the grade equal to
+release 1.2 and B1 and grade B1 to release 1.4, and the many-seed regression
+passed 910 runs with its 6 listed misses failing as listed. B0's layer
+comparison, its bad case and the comparison in B0's hand-off folder stopped
+on a usage error of the project's comparison script, whose option names had
+changed; commit 60f17d2 restores them, and the comparison then passed on run
+12's build. The release runs of the command on 4e78c63 came out as `SIGNOFF
+PASS yelm_rpe: 30 passed`, `SIGNOFF PASS yelm_rpe_b0: 30 passed`, `SIGNOFF
+PASS yelm_rpe_1g: 30 passed`, `SIGNOFF PASS yelm_rpe_b1: 31 passed` and
+`SIGNOFF PASS yelm_rpe_1g_b1: 31 passed` (`runs/release_1.4.rst`, with the
+wall time of each step). The block is one flat level, so flat timing across
+a hierarchy does not arise.
 
-Release 1.3 changed the bench and the project's checks only. The bench now
-sends duplicates exactly one and two cycles after the first copy, measures
-the meeting of an acknowledgment with its own timeout event at every offset
-from -4 to +4, and sends copies of acknowledgments at the late bound, just
-inside it and at the lap wrap (`tb/README.rst`). Each of these fails on a
-planted fault of the design in the sign-off's faults check.
+The release 1.4 work adds stepping B1 and grade B1. They correct the allocator fault
+DR-30 (`doc/design_review.rst`) as metal-only respins of the routed B0 and
+grade layouts: the head offers only itself and passes a live head in a cycle
+of its own, so a lap takes at least 1,024 cycles whatever is live, and each
+live entry passed costs one header cycle while a header waits
+(`doc/interface.rst`, Stepping B1). Each respin moves 24 input pins, takes
+no spare cell, and adds, removes, resizes or moves no cell
+(`runs/b1_respin.rst`). The bench predicts B1 with `+stepping=b1`, and its
+late runs under loss pass on the B1 RTL at both periods, with every lap at
+least 1,024 cycles and the copies at the bound dropped (`runs/b1_bench.rst`).
+A0, B0 and the grade are unchanged.
 
 A0 is frozen at commit 234f3fd. `make gds` builds its database from the
 committed RTL, constraints and flow (`build/flow/final/yelm_rpe.odb`), and
@@ -100,18 +116,42 @@ comparison (`make compare-layers`) stays as the evidence that M1 and every
 layer below it are identical in A0 and B0; both of these checks are seen to
 fail on a bad case.
 
+B1 and grade B1 are frozen against B0's and the grade's final layouts in the
+same way, each with the 19 nets of its allocator change excepted, and their
+layer comparisons with A0 and with the grade show M1 and every layer below
+it identical. The sign-off compares each final netlist with a reference
+netlist that is not a fresh synthesis, stated here plainly: it is B0's (or
+the grade's) synthesized netlist with the same allocator fix made by 24 pin
+moves, because against a fresh synthesis of the B1 RTL the command's
+comparison leaves one register, `u_ack_ingress.ack_read_intact` (a 32-bit
+residue compare), undecided. The fresh synthesis is kept, and the project's
+own proofs hold both final netlists and both reference netlists against it
+and against the RTL (`make b1-equiv`, `make 1g-b1-equiv`,
+`make b1-reference-equiv`); the command's RTL check compares each final
+netlist with the RTL as well.
+
 Open, and not judged by any check, stated plainly:
 
-- A design fault found by the late-acknowledgment run (`doc/design_review.rst`,
-  DR-30): the allocator passes a live entry and takes the next one in the
+- DR-30 stays open on A0, B0 and the grade, which are released byte for
+  byte: their allocator passes a live entry and takes the next one in the
   same cycle, so while messages wait for their timeout a lap takes fewer
   than 1,024 cycles and the bounds of 580 us and 520 us on a late
   sub-acknowledgment do not hold. With one sub-acknowledgment in 10,000 lost,
   a copy was counted against a new message 516.1 us after its header at
-  1.000 ns and 574.2 us at 1.111 ns. The RTL is unchanged in this release,
-  `+test=late_acks +lose=10000` stays in `make regress` as a listed miss on
-  all three RTLs, and the integration notes give the bound a chip can rely
-  on meanwhile.
+  1.000 ns and 574.2 us at 1.111 ns. `+test=late_acks +lose=10000` stays in
+  `make regress` as a listed miss on those three RTLs, and the integration
+  notes give the bound of 512 x (1,024 - N) cycles that a chip can rely on
+  with them. B1 and grade B1 hold the full bounds.
+- B1 and grade B1 cost one header cycle for each live entry that the head
+  passes, where B0 and the grade pass one at no cost: 985.7 headers per
+  1,000 cycles at 1.111 ns with one sub-acknowledgment in 10,000 lost, and
+  709.96 with 297 entries held live (`runs/b1_bench.rst`).
+- Five inverters are left driving no load by the B1 respins (two on B1,
+  three on grade B1), because every pin on their outputs moved; a metal-only
+  change can't remove them (`runs/b1_respin.rst`).
+- The ID register reads the same on B1 as on B0, and on grade B1 as on the
+  grade. The block does not show its stepping; a chip tells them apart by
+  its own revision identification.
 - The timeout meeting is judged from the ports. Where the acknowledgment
   wins, the event's cycle is the bench's prediction, checked on every
   message that times out.
@@ -120,8 +160,9 @@ Open, and not judged by any check, stated plainly:
   the specification's macro power, and are estimates.
 - The grade's timing-group figures (`make timing-groups-1g`) come from the
   flow's timer on the grade's extraction, not from the sign-off's.
-- Hold is met with +2.9 ps at FF on A0 and B0, because the ECO stage repairs
-  only where its extraction shows a miss; the grade has +8.5 ps.
+- Hold is met with +2.9 ps at FF on A0, B0 and B1, because the ECO stage
+  repairs only where its extraction shows a miss; the grade and grade B1 have
+  +8.5 ps.
 
 ## 1.0 GHz grade
 
@@ -156,7 +197,8 @@ delay, power, the timing models, and the 520 us bound. Every hand-off folder
 holds the layout's spare-cell map (`spare_map.json`, `make spare-map`), from
 which the grade's next metal-only change starts.
 
-Release 1.2 was commit bf94af6 (`runs/release_1.2.rst`), release 1.1 was
+Release 1.3 is commit dc30aa9 (`runs/release_1.3.rst`), release 1.2 was
+commit bf94af6 (`runs/release_1.2.rst`), release 1.1 was
 commit 1496856 (`runs/release_1.1.rst`) and release 1.0 was commit d9e6825
 (`runs/release_1.0.rst`). Release 1.1 fixed three findings of
 release 1.0 (`doc/design_review.rst`, DR-20 to DR-22), all faults of the
@@ -173,14 +215,14 @@ needs and is not part of the repository.
 | --- | --- |
 | `doc/` | the specification (`plan.rst`), the interface manual (`interface.rst`), the integration notes (`integration.rst`) and the design review table |
 | `rtl/`, `macros/` | the A0 RTL, one module per file, and the project's own models of the six macro types |
-| `eco/` | the B0 RTL as patches to `rtl/` and the two B0 respin scripts |
+| `eco/` | the B0 and B1 RTL as patches to `rtl/`, the two B0 respin scripts, and the B1 and grade B1 respin scripts with their pin tables |
 | `rtl_1g/` | the 1.0 GHz grade's own patches to the B0 RTL (none at its freeze) |
-| `tb/` | the self-checking testbench; `design.json`, `design_b0.json` and `design_1g.json` list its runs |
+| `tb/` | the self-checking testbench; `design.json`, `design_b0.json`, `design_1g.json`, `design_b1.json` and `design_1g_b1.json` list its runs |
 | `model/` | the Python reference model, with both steppings, and the two Murphi protocol models |
 | `constraints/` | the SDC for the func and shift modes, of A0 and B0 and of the 1.0 GHz grade |
 | `flow/`, `scripts/` | the layout scripts (floorplan, grid, placement, scan, spares, clock tree, routing, ECO, hand-off views) and the project's own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | the sign-off configurations of A0, B0 and the 1.0 GHz grade, the digests of releases 1.1 and 1.2 and the locked limits (of the 900 MHz block and of the 1.0 GHz grade) |
+| `signoff/` | the sign-off configurations of A0, B0, B1, the 1.0 GHz grade and grade B1, the digests of releases 1.1, 1.2 and 1.4 and the locked limits (of the 900 MHz block and of the 1.0 GHz grade) |
 | `tests/` | the bad cases of the project's checks and the planted faults of the sign-off configurations |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -192,14 +234,16 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the landing checks: reference model, sign-off of lock, design, bench, coverage and mutants, the flow through placement, equivalence of the placed netlist, early sign-off, the floorplan check and the many-seed regression |
-| `make sim`, `make sim-b0` | every testbench run in Verilator, on the A0 and on the B0 RTL |
-| `make regress` | random and phase runs over 50 seeds, every listed run and the late-acknowledgment run, on the A0, B0 and grade RTLs at 1.111 and 1.000 ns, the listed misses, and each run's cycles against its watchdog |
-| `make late-acks`, `make late-acks-1g` | the late-acknowledgment run alone at 1.000 ns, on the A0 and on the grade's RTL |
+| `bash .ci/run` | the landing checks: reference model, sign-off of lock, design, bench, coverage and mutants, the flow through placement, equivalence of the placed netlist, early sign-off and the floorplan check of A0 and the grade, the B1 listed bench runs at both periods and the many-seed regression; it routes nothing, so the respins, their proofs and every full sign-off run are left to `make signoff` |
+| `make sim`, `make sim-b0`, `make sim-b1`, `make sim-b1-1g` | every testbench run in Verilator, on the A0, B0 and B1 RTL (B1 also at 1.000 ns) |
+| `make regress` | random and phase runs over 50 seeds, every listed run and the late-acknowledgment run, on the A0, B0, grade and B1 RTLs at 1.111 and 1.000 ns, the B1 late runs under loss, the listed misses, and each run's cycles against its watchdog |
+| `make late-acks`, `make late-acks-1g`, `make late-acks-b1`, `make late-acks-1g-b1` | the late-acknowledgment run alone, on the A0 and the grade's RTL at 1.000 ns, and under loss on the B1 RTL at 1.111 and 1.000 ns |
 | `make model` | the Murphi models (needs the Debian package rumur; outside CI) |
 | `make gds` | the A0 flow to a routed, filled GDS |
 | `make b0-layout` | the two respin stages on the routed A0 database and the B0 GDS |
 | `make gds-1g` | the 1.0 GHz grade's flow to a routed, filled GDS in `build/1g/` |
-| `make handoff` | GDS, abstract LEF, timing models, netlist, SPEF, stand-alone SDC, spare-cell map and a manifest of A0, B0 and the grade, with the grade's drop-in check against A0 |
+| `make b1-layout`, `make 1g-b1-layout` | the allocator respin on the routed B0 and grade databases, and the B1 and grade B1 GDS |
+| `make b1-equiv`, `make 1g-b1-equiv`, `make b1-reference-equiv` | the project's proofs of both respins against the B1 RTL, and of the sign-off's reference netlists |
+| `make handoff` | GDS, abstract LEF, timing models, netlist, SPEF, stand-alone SDC, spare-cell map and a manifest of A0, B0, B1, the grade and grade B1, with the drop-in check of both grade layouts against A0 |
 | `make dropin-check`, `make spare-map` | the drop-in check of the grade against A0, and the spare-cell map of each layout |
-| `make signoff` | every result of A0, B0 and the grade rebuilt from a clean checkout, then the sign-off command on the three configurations, the project's own checks, the hand-off with the drop-in check, the rebuild check and the regression |
+| `make signoff` | every result of A0, B0, B1, the grade and grade B1 rebuilt from a clean checkout, then the sign-off command on the five configurations (two side by side), the project's own checks, the hand-off with the drop-in checks, the rebuild check against releases 1.2 and 1.4 and the regression |
