@@ -76,7 +76,13 @@ all 20 layers below V1 identical, 12 of 19 layers from V1 up differ``).
 
 Sign-off run 13, ``make signoff`` on a clean checkout of commit 60f17d2 in
 the same way, started at 10:45:43 and had not ended when this record was
-written.
+written. By 12:37 it had given ``SIGNOFF PASS`` on the five configurations
+with the same counts as run 12 (29, 29, 29, 30 and 30), and
+``signoff-scripts: all passed`` for A0 and the grade and
+``signoff-scripts-b0: all passed`` for B0, whose layer comparison and its bad
+case now pass. It was then in B1's project checks, and the hand-off, the
+rebuild check and the regression were still to come. It is not a completed
+run, so release 1.4 is not named on it.
 
 The faults check of the two new configurations (one item a line,
 shortened):
