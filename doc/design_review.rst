@@ -414,7 +414,7 @@ their sign-off).
        ``+lose=1500 +timeout=240`` and with ``+hold=3`` in ``make regress``
        (the first also as ``make late-acks-b1`` and
        ``make late-acks-1g-b1``), which pass on the B1 RTL at 1.111 and
-       1.000 ns. They drop the copies at the bound and just inside
+       1.000 ns, last in the regression of sign-off run 14 (release 1.4). They drop the copies at the bound and just inside
        it, count the copy at the lap wrap as predicted, and measure the
        shortest lap and the header cycles lost. Open on A0, B0 and the grade:
        the listed miss ``+test=late_acks +lose=10000`` in ``make regress`` on

@@ -610,11 +610,12 @@ bench).
 
 The timing figures of Clocks and resets and of Taking the grade in A0's place
 are those of the start layouts. In the sign-off of each respin (run record of
-release 1.4) B1 has the setup, hold, IR drop and power of B0: +42.4 ps at SS
-and +2.9 ps at FF in func and shift, 1.07% of VDD and 1.14% of VSS, and
-57.2 mW. Grade B1 has +26.4 ps of setup at SS against the grade's +26.8
-ps, because the clock arrival that sets its input budget rose by 0.4 ps, and
-the grade's hold (+8.5 ps), IR drop and power.
+release 1.4) B1 has the setup, hold and IR drop of B0: +42.4 ps at SS
+and +2.9 ps at FF in func and shift, and 1.07% of VDD and 1.14% of VSS; its
+power is 57.26 mW against B0's 57.29 mW. Grade B1 has +26.4 ps of setup at
+SS against the grade's +26.8 ps, because the clock arrival that sets its
+input budget rose by 0.4 ps, and the grade's hold (+8.5 ps) and IR drop; its
+power is 64.80 mW against the grade's 64.87 mW.
 
 Estimates
 ---------

@@ -369,3 +369,34 @@ counts global-route edges over the adjusted capacity.
      - as run 12
      - 0
      - as run 12
+   * - sign-off run 13 (``make signoff``, clean checkout of 60f17d2)
+     - ``release_1.4.rst``
+     - stopped before its end: five sign-off runs PASS with run 12's counts,
+       project checks of A0, B0 and the grade passed; no release
+     - as run 12
+     - 0
+     - as run 12
+     - as run 12
+     - 0
+     - as run 12
+   * - sign-off run 14 (``make signoff``, clean checkout of 7e15457,
+       release 1.4), five configurations
+     - ``release_1.4.rst``
+     - GDS, full sign-off, PASS: A0 29, B0 29, grade 29, B1 30, grade B1 30
+       checks; every project check, the hand-off, the rebuild check and the
+       regression passed; figures equal to run 12's
+     - 0 (as run 12)
+     - 0
+     - as run 12
+     - as run 12
+     - 0
+     - as run 12
+   * - release runs of 7e15457 (release 1.4), five configurations
+     - ``release_1.4.rst``
+     - release bars: A0 PASS (30), B0 PASS (30), grade PASS (30), B1 PASS (31), grade B1 PASS (31)
+     - as run 14
+     - 0
+     - as run 14
+     - as run 14
+     - 0
+     - as run 14

@@ -1,10 +1,13 @@
 Release 1.4
 ===========
 
-This is the record of release 1.4, which is not named yet: its sign-off run
-12 on commit 4e78c63 failed one project check (below). The release adds
-stepping B1 and grade B1, metal-only
-respins of the routed B0 layout and of the grade's routed layout of release
+Release 1.4 is commit 7e15457. Sign-off run 14, ``make signoff`` on a
+clean checkout of that commit, passed every check, and the release runs of
+the command on its five configurations gave ``SIGNOFF PASS`` (below). Two
+earlier runs made no release: run 12 on commit 4e78c63 failed one project
+check, and run 13 on commit 60f17d2 was stopped before it ended. The release
+adds stepping B1 and grade B1, metal-only respins of the routed B0 layout and
+of the grade's routed layout of release
 1.2, which correct the allocator fault DR-30 (Yelm-RPE design review):
 
 - The allocator's head offers only itself and passes a live head in a cycle
@@ -25,17 +28,16 @@ A0, B0 and the grade stay as released. ``rtl/``, ``rtl_1g/``,
 unchanged since release 1.2, and the rebuild check finds all nine digests of
 release 1.2. DR-30 stays open on those three layouts.
 
-Sign-off run 12
+Sign-off run 14
 ---------------
 
-``make signoff`` on a clean checkout of commit 4e78c63, cloned beside the
-working checkout so that the lock folder was present, on this machine (15
-cores, 47 GB). The five sign-off runs go two side by side at ``-j 7``. It
-started at 08:00:41 and ended at 10:48:59 (2 hours 48 minutes) with exit
-status 2. The landing checks ran beside it for its first 45 minutes, and the
-release runs below from 08:53, so its wall times are longer than alone. Every
-verdict passed but one project check of B0 (the names in parentheses are
-added here):
+``make signoff`` on a clean checkout of commit 7e15457, cloned beside the
+working checkout so that the lock folder was present, with an empty build
+folder, on this machine (15 cores, 47 GB). The five sign-off runs go two side
+by side at ``-j 7``. It started at 12:56:56 and ended at 15:48:14 (2 hours 51 minutes) with
+exit status 0. The release runs below ran beside it from 14:24, so its later
+steps took longer than alone. The verdicts, in the order printed (the names
+in parentheses are added here):
 
 ::
 
@@ -45,7 +47,7 @@ added here):
    SIGNOFF PASS yelm_rpe_b1: 30 passed; not applicable: antenna, rebuilt, levels, record
    SIGNOFF PASS yelm_rpe_1g_b1: 30 passed; not applicable: antenna, rebuilt, levels, record
    signoff-scripts: all passed                      (A0)
-   signoff-scripts-b0: failed: compare-layers compare-layers-bad
+   signoff-scripts-b0: all passed
    signoff-scripts: all passed                      (the grade)
    signoff-scripts-b1: all passed
    signoff-scripts-1g-b1: all passed
@@ -65,27 +67,15 @@ added here):
    regress-bad: the regression failed on a listed miss that passed, as it must
    regress-bad: the watchdog check failed on a run that needs 600,000 cycles, as it must
 
-The layer comparison script had been given new option names for the B1
-checks (``--reference``, ``--respin``), and its old names ``--a0`` and
-``--b0``, which B0's targets use, were lost, so B0's comparison, its bad case
-and the layer comparison of B0's hand-off folder stopped on a usage error.
-Commit 60f17d2 restores them; nothing else differs from 4e78c63. B0's
-comparison then passed on run 12's build by hand (``PASS layer comparison:
-all 20 layers below V1 identical, 12 of 19 layers from V1 up differ``).
-4e78c63 is therefore not a release.
+Every figure that run 14 recorded equals run 12's: ``runs/signoff.csv`` was
+left unchanged by its ``--record`` runs, and its rebuild check found its
+layouts equal to the release 1.2 and release 1.4 digests, as run 12's were.
+Commit 7e15457 differs from run 12's commit 4e78c63 only in the option names
+of the project's layer comparison script (commit 60f17d2) and in the run
+records.
 
-Sign-off run 13, ``make signoff`` on a clean checkout of commit 60f17d2 in
-the same way, started at 10:45:43 and had not ended when this record was
-written. By 12:37 it had given ``SIGNOFF PASS`` on the five configurations
-with the same counts as run 12 (29, 29, 29, 30 and 30), and
-``signoff-scripts: all passed`` for A0 and the grade and
-``signoff-scripts-b0: all passed`` for B0, whose layer comparison and its bad
-case now pass. It was then in B1's project checks, and the hand-off, the
-rebuild check and the regression were still to come. It is not a completed
-run, so release 1.4 is not named on it.
-
-The faults check of the two new configurations (one item a line,
-shortened):
+The faults check of the two new configurations in run 14, the same as in run
+12 (one item a line, shortened):
 
 ::
 
@@ -104,10 +94,43 @@ fails on the head's pace under loss. Its build step is ``make -B b1-rtl``,
 because the patch changes a make variable and no file that the patched copy
 depends on.
 
+Sign-off runs 12 and 13
+-----------------------
+
+Run 12, ``make signoff`` on a clean checkout of commit 4e78c63 in the same
+way, started at 08:00:41 and ended at 10:48:59 (2 hours 48 minutes) with
+exit status 2. The landing checks ran beside it for its first 45 minutes and
+its release runs from 08:53. Its verdicts were those of run 14 but one
+project check of B0:
+
+::
+
+   signoff-scripts-b0: failed: compare-layers compare-layers-bad
+
+The layer comparison script had been given new option names for the B1
+checks (``--reference``, ``--respin``), and its old names ``--a0`` and
+``--b0``, which B0's targets use, were lost, so B0's comparison, its bad case
+and the layer comparison of B0's hand-off folder stopped on a usage error.
+Commit 60f17d2 restores them; nothing else differs from 4e78c63. B0's
+comparison then passed on run 12's build by hand (``PASS layer comparison:
+all 20 layers below V1 identical, 12 of 19 layers from V1 up differ``).
+4e78c63 is therefore not a release.
+
+Run 13, ``make signoff`` on a clean checkout of commit 60f17d2 in the same
+way, started at 10:45:43 and was stopped at 12:37 before it ended. By then it
+had given ``SIGNOFF PASS`` on the five configurations
+with the same counts as run 12 (29, 29, 29, 30 and 30), and
+``signoff-scripts: all passed`` for A0 and the grade and
+``signoff-scripts-b0: all passed`` for B0, whose layer comparison and its bad
+case now pass. It was then in B1's project checks, and the hand-off, the
+rebuild check and the regression were still to come. It is not a completed
+run. Commit 7e15457, the commit of run 14, adds to 60f17d2 only the run
+records.
+
 B1 and grade B1 beside B0 and the grade
 ---------------------------------------
 
-All figures from run 12's sign-off reports.
+All figures from run 14's sign-off reports, which equal run 12's.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +197,7 @@ acknowledgment stream of its expiry phase (44,354 ns against 30,646 ns).
 Regression
 ----------
 
-Run 12's regression ran 916 runs at 8 jobs: 910 passed, and the listed miss
+Run 14's regression ran 916 runs at 8 jobs, as run 12's did: 910 passed, and the listed miss
 ``+test=late_acks +lose=10000`` failed as listed on the A0, B0 and grade RTL
 at both periods. 232 of the runs are on the B1 RTL: random and phase over
 seeds 1 to 50, the 12 listed runs, the late-acknowledgment run and the three
@@ -189,7 +212,9 @@ periods, and the B0 expectation with 297 entries held fails on the B1 RTL.
 Landing checks
 --------------
 
-``.ci/run`` on a clean clone of 4e78c63 with ``HOME`` unset, beside run 12:
+The landing checks passed on commit 7e15457 when it landed on main, in
+1,158 s. Before that, ``.ci/run`` on a clean clone of 4e78c63 with ``HOME``
+unset, beside run 12:
 16 passed, 0 failed, 2,456 s in all (the regression step 1,064 s, the
 sign-off's lock, design and bench 447 s, the B1 listed runs 178 s and 54 s).
 It keeps every step it had and adds the B1 RTL's listed bench runs at 1.111
@@ -201,9 +226,9 @@ checks, the full sign-off runs, the hand-off and the rebuild check.
 Release runs
 ------------
 
-``signoff run --release`` on the five configurations of 4e78c63, in its
-checkout, on run 12's layouts, at ``-j 5``, up to three side by side and
-beside run 12:
+``signoff run --release`` on the five configurations of 7e15457, in run 14's
+checkout, on run 14's layouts, at ``-j 5``, up to three side by side, beside
+run 14 from the start of its grade B1 sign-off run:
 
 .. list-table::
    :header-rows: 1
@@ -215,43 +240,43 @@ beside run 12:
      - wall time
    * - ``yelm_rpe`` (A0)
      - ``SIGNOFF PASS yelm_rpe: 30 passed; not applicable: frozen, antenna, rebuilt, levels``
-     - 08:53:23
-     - 09:33:20
-     - 39 min 57 s
+     - 14:24:09
+     - 15:03:57
+     - 39 min 48 s
    * - ``yelm_rpe_b0``
      - ``SIGNOFF PASS yelm_rpe_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults``
-     - 09:20:40
-     - 09:55:54
-     - 35 min 14 s
+     - 14:25:09
+     - 15:01:31
+     - 36 min 22 s
    * - ``yelm_rpe_1g``
      - ``SIGNOFF PASS yelm_rpe_1g: 30 passed; not applicable: frozen, antenna, rebuilt, levels``
-     - 09:35:25
-     - 10:14:50
-     - 39 min 25 s
+     - 14:41:42
+     - 15:20:11
+     - 38 min 29 s
    * - ``yelm_rpe_b1``
      - ``SIGNOFF PASS yelm_rpe_b1: 31 passed; not applicable: antenna, rebuilt, levels``
-     - 09:55:02
-     - 10:30:38
-     - 35 min 36 s
+     - 15:01:45
+     - 15:36:31
+     - 34 min 46 s
    * - ``yelm_rpe_1g_b1``
      - ``SIGNOFF PASS yelm_rpe_1g_b1: 31 passed; not applicable: antenna, rebuilt, levels``
-     - 10:05:24
-     - 10:46:10
-     - 40 min 46 s
+     - 15:04:16
+     - 15:41:26
+     - 37 min 10 s
 
-Each release run counts one check more than run 12's run of the same
+Each release run counts one check more than run 14's run of the same
 configuration, the record check, which compares the figures with
-``runs/signoff.csv`` as run 12 wrote it. The release runs read the
-configurations, the design files, the bench, the RTL and run 12's layouts.
-None of these differs between 4e78c63 and 60f17d2, whose only change is the
-option names of the project's layer comparison script, which the command
-does not read.
+``runs/signoff.csv`` as run 14 left it. Each exited with status 0.
 
-Wall time of each step of run 12
+The release runs of 4e78c63 on run 12's layouts, in the same way beside run
+12 (08:53:23 to 10:46:10), gave the same five verdicts and counts.
+
+Wall time of each step of run 14
 --------------------------------
 
 From the modification times of the files that each step writes last. The
-build folder was empty at the start.
+build folder was empty at the start. Run 12 took 2 h 48 min 18 s in the same
+steps.
 
 .. list-table::
    :header-rows: 1
@@ -261,46 +286,47 @@ build folder was empty at the start.
      - to
      - wall time
    * - A0: synthesis, floorplan to routing, ECO stage, GDS
-     - 08:00:41
-     - 08:06:17
-     - 5 min 36 s
+     - 12:56:56
+     - 12:59:41
+     - 2 min 45 s
    * - B0: the two respin stages and GDS
-     - 08:06:17
-     - 08:07:52
-     - 1 min 35 s
+     - 12:59:41
+     - 13:00:22
+     - 41 s
    * - the grade: its RTL, synthesis to GDS; B1: RTL, synthesis, respin,
        reference netlist; grade B1: respin and reference netlist; power
        sources
-     - 08:07:52
-     - 08:18:22
-     - 10 min 30 s
+     - 13:00:22
+     - 13:05:49
+     - 5 min 27 s
    * - sign-off command, A0 and B0 side by side
-     - 08:18:22
-     - 08:44:37
-     - 26 min 15 s
+     - 13:05:49
+     - 13:30:27
+     - 24 min 38 s
    * - sign-off command, the grade and B1 side by side
-     - 08:42:54
-     - 09:17:25
-     - 34 min 31 s
-   * - sign-off command, grade B1
-     - 09:17:04
-     - 09:52:57
-     - 35 min 53 s
+     - 13:29:07
+     - 14:03:49
+     - 34 min 42 s
+   * - sign-off command, grade B1 (two release runs beside it from 14:24)
+     - 14:01:07
+     - 14:41:26
+     - 40 min 19 s
    * - project checks of the five layouts and the grade's timing groups
-     - 09:52:57
-     - 10:26:09
-     - 33 min 12 s
+       (up to three release runs beside them)
+     - 14:41:26
+     - 15:22:55
+     - 41 min 29 s
    * - hand-off of the five layouts with spare maps and the drop-in checks,
        their bad cases, the rebuild check of both releases and its bad cases
-     - 10:26:09
-     - 10:40:48
-     - 14 min 39 s
+     - 15:22:55
+     - 15:40:30
+     - 17 min 35 s
    * - regression (916 runs, 8 at a time), the watchdog check and the bad
        cases
-     - 10:40:48
-     - 10:48:59
-     - 8 min 11 s
+     - 15:40:30
+     - 15:48:14
+     - 7 min 44 s
    * - total
-     - 08:00:41
-     - 10:48:59
-     - 2 h 48 min 18 s
+     - 12:56:56
+     - 15:48:14
+     - 2 h 51 min 18 s

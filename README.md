@@ -18,8 +18,8 @@ so that the bound on a late sub-acknowledgment holds whatever is live.
 
 ## Targets and results
 
-The figures below come from sign-off run 12, `make signoff` on a clean
-checkout of commit 4e78c63, and from the project's own checks
+The figures below come from sign-off run 14, `make signoff` on a clean
+checkout of the release 1.4 commit 7e15457, and from the project's own checks
 that the same command ran on those layouts (`runs/release_1.4.rst`). The B0
 layout is built in the same run from the A0 database (`runs/b0_respin.rst`),
 the grade's layout by its own flow (`runs/grade_first_pass.rst`), and B1 and
@@ -33,9 +33,9 @@ extracted parasitics and 5% OCV. Figures that involve the macros rest on
 their typical-only views and on the specification's macro power, so they are
 estimates.
 
-| target | limit | A0 (run 12) | B0 (run 12) | 1.0 GHz grade (run 12) | B1 (run 12) | grade B1 (run 12) |
+| target | limit | A0 (run 14) | B0 (run 14) | 1.0 GHz grade (run 14) | B1 (run 14) | grade B1 (run 14) |
 | --- | --- | --- | --- | --- | --- | --- |
-| verdict of the sign-off command | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 | PASS, 29 checks (frozen with its listed exception, see below); release run PASS, 30; layer comparison failed on a script error in run 12, see Status | PASS, 29 checks; release run PASS, 30 | PASS, 30 checks (frozen against B0 with its listed exception); release run PASS, 31 | PASS, 30 checks (frozen against the grade with its listed exception); release run PASS, 31 |
+| verdict of the sign-off command | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 | PASS, 29 checks (frozen with its listed exception, see below); release run PASS, 30 | PASS, 29 checks; release run PASS, 30 | PASS, 30 checks (frozen against B0 with its listed exception); release run PASS, 31 | PASS, 30 checks (frozen against the grade with its listed exception); release run PASS, 31 |
 | setup, func, SS | 900 MHz (1.111 ns) | +42.3 ps | +42.4 ps | +26.8 ps at 1.0 GHz (1.000 ns) | +42.4 ps | +26.4 ps at 1.0 GHz (1.000 ns) |
 | hold, FF, func and shift | 0 | +2.9 ps | +2.9 ps | +8.5 ps | +2.9 ps | +8.5 ps |
 | setup, shift (100 MHz), SS | 0 | +769.3 ps | +769.3 ps | +862.6 ps | +769.3 ps | +862.6 ps |
@@ -66,26 +66,24 @@ estimates.
 
 ## Status
 
-Release 1.3 (commit dc30aa9) is the latest release. Release 1.4 is not
-named yet, because its sign-off run failed one project check. Sign-off run
-12, `make signoff` on a clean checkout of commit 4e78c63, gave `SIGNOFF PASS
-yelm_rpe: 29 passed`, `SIGNOFF PASS yelm_rpe_b0: 29 passed`, `SIGNOFF PASS
-yelm_rpe_1g: 29 passed`, `SIGNOFF PASS yelm_rpe_b1: 30 passed` and `SIGNOFF
-PASS yelm_rpe_1g_b1: 30 passed`. The project's own checks of A0, the grade,
-B1 and grade B1 passed, the rebuild check found A0, B0 and the grade equal to
-release 1.2 and B1 and grade B1 to release 1.4, and the many-seed regression
-passed 910 runs with its 6 listed misses failing as listed. B0's layer
-comparison, its bad case and the comparison in B0's hand-off folder stopped
-on a usage error of the project's comparison script, whose option names had
-changed; commit 60f17d2 restores them, and the comparison then passed on run
-12's build. The release runs of the command on 4e78c63 came out as `SIGNOFF
-PASS yelm_rpe: 30 passed`, `SIGNOFF PASS yelm_rpe_b0: 30 passed`, `SIGNOFF
-PASS yelm_rpe_1g: 30 passed`, `SIGNOFF PASS yelm_rpe_b1: 31 passed` and
-`SIGNOFF PASS yelm_rpe_1g_b1: 31 passed` (`runs/release_1.4.rst`, with the
-wall time of each step). The block is one flat level, so flat timing across
-a hierarchy does not arise.
+Release 1.4 is commit 7e15457. The steppings A0, B0 and B1, the 1.0 GHz
+grade and grade B1 are signed off at the requirements' targets: in sign-off
+run 14, `make signoff` on a clean checkout of 7e15457, the command gave
+`SIGNOFF PASS yelm_rpe: 29 passed`, `SIGNOFF PASS yelm_rpe_b0: 29 passed`,
+`SIGNOFF PASS yelm_rpe_1g: 29 passed`, `SIGNOFF PASS yelm_rpe_b1: 30 passed`
+and `SIGNOFF PASS yelm_rpe_1g_b1: 30 passed`, the project's own checks of
+all five passed on the same layouts, the rebuild check found A0, B0 and the
+grade equal to release 1.2 and B1 and grade B1 to release 1.4, and the
+many-seed regression passed 910 runs with its 6 listed misses failing as
+listed. The release runs of the command on the five configurations of
+7e15457, on run 14's layouts, gave `SIGNOFF PASS yelm_rpe: 30 passed`,
+`SIGNOFF PASS yelm_rpe_b0: 30 passed`, `SIGNOFF PASS yelm_rpe_1g: 30
+passed`, `SIGNOFF PASS yelm_rpe_b1: 31 passed` and `SIGNOFF PASS
+yelm_rpe_1g_b1: 31 passed` (`runs/release_1.4.rst`, with the wall time of
+each step and the earlier runs 12 and 13, which made no release). The block
+is one flat level, so flat timing across a hierarchy does not arise.
 
-The release 1.4 work adds stepping B1 and grade B1. They correct the allocator fault
+Release 1.4 adds stepping B1 and grade B1. They correct the allocator fault
 DR-30 (`doc/design_review.rst`) as metal-only respins of the routed B0 and
 grade layouts: the head offers only itself and passes a live head in a cycle
 of its own, so a lap takes at least 1,024 cycles whatever is live, and each
@@ -197,7 +195,7 @@ delay, power, the timing models, and the 520 us bound. Every hand-off folder
 holds the layout's spare-cell map (`spare_map.json`, `make spare-map`), from
 which the grade's next metal-only change starts.
 
-Release 1.3 is commit dc30aa9 (`runs/release_1.3.rst`), release 1.2 was
+Release 1.3 was commit dc30aa9 (`runs/release_1.3.rst`), release 1.2 was
 commit bf94af6 (`runs/release_1.2.rst`), release 1.1 was
 commit 1496856 (`runs/release_1.1.rst`) and release 1.0 was commit d9e6825
 (`runs/release_1.0.rst`). Release 1.1 fixed three findings of
