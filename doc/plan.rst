@@ -1514,3 +1514,151 @@ the block:
 In the shift mode the scan ports have 3 ns of the 10 ns period. Flops and the
 clock tree use RVT cells, logic uses LVT, and SLVT is used only where a path
 needs it, under 28% of cells and aimed at 20% at the first full pass.
+
+Stepping C0
+-----------
+
+Stepping C0 is an all-layer stepping of the 900 MHz block that lowers its
+power. Its function is that of stepping B1, with the epoch hit rule, the
+sticky residue bit and the allocator of Ring and lap built as ordinary logic.
+Every port behaves as in B1, cycle for cycle, and every register of B1 holds
+the same value in C0 in every cycle. The ID register reads the same as in B1.
+
+C0 clock-gates the flop banks that B1 clocks in every cycle although their
+bits change only a few at a time (run record Power plan of stepping C0). A
+bank is split into groups, and the gate of a group opens in every cycle in
+which B1 can change one of its bits, by a set, a clear, a load, a shift or a
+reset, and stays closed in the other cycles. A bank with a synchronous reset
+has the reset in its enable, so its gate opens while ``clk`` is in reset
+(Resets). Registers keep their B1 names and widths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 10 14 36
+
+   * - unit
+     - bank
+     - bits
+     - groups
+     - a group is clocked on
+   * - ``rpe_replica_table``
+     - ``live``
+     - 1,024
+     - 64, entries by ID bits 9 to 4
+     - reset, a set (``table_write_valid``) or a clear (``clear_valid``) of
+       an entry in the group
+   * - ``rpe_replica_table``
+     - ``queue_data``, ``queue_address``
+     - 480
+     - 4, one per bank
+     - a push or a pop of the bank's holding queue
+   * - ``rpe_replica_table``
+     - ``slot_id``, ``slot_tag``
+     - 36
+     - 2, one per event slot
+     - a fill of the slot
+   * - ``rpe_join_tracker``
+     - ``increment_select``, ``decrement_select``
+     - 2 x 208
+     - 2 x 13, entries by tag bits 7 to 4
+     - reset, an update whose tag falls in the group, or a select bit of the
+       group that is set
+   * - ``rpe_join_tracker``
+     - ``waiting``
+     - 208
+     - 13, entries by tag bits 7 to 4
+     - reset, ``increment_wait`` or ``decrement_wait`` with a select bit of
+       the group set, or ``backlog_load`` while the group holds the lowest
+       waiting entry
+   * - ``rpe_host_ingress``
+     - ``free_tags``
+     - 208
+     - 13, tags by bits 7 to 4
+     - reset, an accepted descriptor whose first free tag is in the group, or
+       a release of a tag in the group
+   * - ``rpe_completion``
+     - ``queue_words``
+     - 3 x 58
+     - 3, one per word
+     - a push into the word, or a pop (words 0 and 1)
+   * - ``rpe_completion``
+     - ``port_word``
+     - 58
+     - 1
+     - ``port_load``
+   * - ``rpe_completion``
+     - ``release_tag``, ``data_status``, ``forward_hit``, ``forward_flags``,
+       ``forward_cookie``
+     - 67
+     - 1
+     - ``read_go``
+   * - ``rpe_config``
+     - ``init_busy``, ``init_index``
+     - 9
+     - 1
+     - reset or ``init_busy``
+   * - ``rpe_config``
+     - ``packet``
+     - 64
+     - 1
+     - ``packet_load`` with a word in the skid or an accepted packet
+   * - ``rpe_config``
+     - ``skid_packet``
+     - 64
+     - 1
+     - ``skid_load``
+   * - ``rpe_config``
+     - ``enable``, ``generation``, ``timeout_limit``, ``epoch``
+     - 9, 8, 8
+     - 3, one per register
+     - reset or a write of ``CONTROL``, ``TIMEOUT`` or ``EPOCH``
+   * - ``rpe_config``
+     - ``responses``
+     - 2 x 56
+     - 2, one per entry
+     - entry 0 on a pop or on a push into the empty queue, entry 1 on a push
+       that leaves one entry ahead of it
+   * - ``rpe_config``
+     - ``fill_entry_valid``, ``fill_way``, ``fill_key``
+     - 44
+     - 1
+     - reset or a done fill key packet
+   * - ``rpe_config``
+     - ``fill_data``
+     - 48, 48, 32
+     - 3, one per data packet
+     - a done fill data 0, 1 or 2 packet
+   * - ``rpe_config``
+     - ``cfg_out_data``
+     - 64
+     - 1
+     - ``response_pop`` or ``miss_pop``
+   * - ``rpe_ack_ingress``
+     - ``skid_data``
+     - 128
+     - 1
+     - ``skid_load``
+   * - total
+     -
+     - 3,309
+     - 141
+     -
+
+A one-hot select is written in every cycle, so its group is clocked both for
+the bit that an update sets and for the bit that must clear a cycle later.
+The last completion queue word takes itself on a pop, so only a push clocks
+it. B1 writes a zero to the first waiting entry on every backlog load, but
+that changes a bit only while the entry waits, which is when its group holds
+the lowest waiting entry.
+
+Every new gate is an ``rpe_clock_gate`` whose ``test_enable`` is
+``scan_en``, so shift mode clocks every flop, as for the gates of A0 (Clocks
+and modes). ``rpe_replica_table`` and ``rpe_ack_ingress`` gain a ``scan_en``
+input for this, connected in ``yelm_rpe``.
+
+``make c0-rtl`` copies the B1 RTL to ``build/c0/rtl/`` and applies the
+patches of ``c0/``, one per changed unit, which leaves ``rtl/``, ``eco/`` and
+``rtl_1g/`` as they are. ``design_c0.json`` names that RTL with B1's bench
+runs, which run with ``+stepping=b1`` at 1.111 ns. Each changed unit is
+proven equal to the same unit of B1, cycle for cycle at its outputs, with its
+registers matched by name and ``scan_en`` low.
