@@ -1,15 +1,17 @@
 # Many-seed regression: the random and phase runs on the A0 RTL, the B0 RTL, the
-# RTL of speed grade yelm_rpe_1g and the B1 RTL, over REGRESS_SEEDS at each period
-# of REGRESS_PERIODS, every run that design.json (A0 RTL), design_b0.json (B0 RTL),
-# design_1g.json (the grade's RTL) and design_b1.json (B1 RTL) list, and the
-# late-acknowledgment runs, which are too long for the sign-off's list, at the same
-# periods. The grade B1 is the B1 RTL at 1.000 ns, and design_1g_b1.json lists the
-# runs of design_b1.json.
+# RTL of speed grade yelm_rpe_1g, the B1 RTL and the C0 RTL, over REGRESS_SEEDS at each
+# period of REGRESS_PERIODS, every run that design.json (A0 RTL), design_b0.json (B0
+# RTL), design_1g.json (the grade's RTL), design_b1.json (B1 RTL) and design_c0.json
+# (C0 RTL) list, and the late-acknowledgment runs, which are too long for the
+# sign-off's list, at the same periods. The grade B1 is the B1 RTL at 1.000 ns, and
+# design_1g_b1.json lists the runs of design_b1.json. C0 is a 900 MHz stepping with
+# B1's function, so it runs B1's runs with +stepping=b1, at both periods like the rest.
 # On the B0 RTL and the grade's RTL the bench runs as +stepping=b0, which fills every
 # entry with the epoch that EPOCH holds unless a case means to miss; the A0 bench
 # fills entries with other epochs, so sim-b0-mismatch shows it failing on the B0 RTL.
 # The grade's bench is rebuilt from build/1g/rtl after make rtl-1g, so it carries
-# whatever patches rtl_1g holds at the time.
+# whatever patches rtl_1g holds at the time, and C0's is rebuilt from build/c0/rtl
+# after make c0-rtl.
 REGRESS_DIR = $(BUILD)/regress
 REGRESS_SEEDS ?= 1-50
 REGRESS_PERIODS ?= 1.111,1.000
@@ -21,12 +23,14 @@ REGRESS_RUNS = \
     --listed a0:design.json --listed b0:design_b0.json --listed 1g:design_1g.json \
     --random a0:late_acks:1 --random b0:late_acks:1:+stepping=b0 --random 1g:late_acks:1:+stepping=b0 \
     --random b1:random:$(REGRESS_SEEDS):+stepping=b1 --random b1:phase:$(REGRESS_SEEDS):+stepping=b1 \
-    --listed b1:design_b1.json $(foreach run,$(REGRESS_B1_LATE),--random b1:late_acks:1:$(run))
+    --listed b1:design_b1.json $(foreach run,$(REGRESS_B1_LATE),--random b1:late_acks:1:$(run)) \
+    --random c0:random:$(REGRESS_SEEDS):+stepping=b1 --random c0:phase:$(REGRESS_SEEDS):+stepping=b1 \
+    --listed c0:design_c0.json $(foreach run,$(REGRESS_B1_LATE),--random c0:late_acks:1:$(run))
 
-# On B1 the late run also runs with acknowledgments lost: one in 10,000, one in 1,500
-# at the largest TIMEOUT (the most that leaves the join tracker write tags, derived in
-# the B1 bench record), and every acknowledgment of three writes of 99 messages, which
-# holds 297 entries live across the laps of the late copies.
+# On B1 and C0 the late run also runs with acknowledgments lost: one in 10,000, one in
+# 1,500 at the largest TIMEOUT (the most that leaves the join tracker write tags, derived
+# in the B1 bench record), and every acknowledgment of three writes of 99 messages,
+# which holds 297 entries live across the laps of the late copies.
 REGRESS_B1_LATE = +stepping=b1 +stepping=b1,+lose=10000 +stepping=b1,+lose=1500,+timeout=240 +stepping=b1,+hold=3
 
 # Listed misses: the late-acknowledgment run with one acknowledgment in 10,000 lost. The
@@ -38,9 +42,9 @@ REGRESS_MISSES = \
 
 .PHONY: regress regress-bad late-acks late-acks-1g late-acks-b1 late-acks-1g-b1
 
-regress: sim-build sim-b0-build sim-1g-build sim-b1-build
+regress: sim-build sim-b0-build sim-1g-build sim-b1-build sim-c0-build
 	$(PYTHON) scripts/regress.py --binary a0=$(SIM_BINARY) --binary b0=$(SIM_B0_BINARY) --binary 1g=$(SIM_1G_BINARY) \
-	    --binary b1=$(SIM_B1_BINARY) \
+	    --binary b1=$(SIM_B1_BINARY) --binary c0=$(SIM_C0_BINARY) \
 	    $(REGRESS_RUNS) $(REGRESS_MISSES) --first late_acks --first timeouts \
 	    --periods $(REGRESS_PERIODS) --jobs $(REGRESS_JOBS) --out $(REGRESS_DIR) > $(REGRESS_DIR).log 2>&1; \
 	    status=$$?; grep -E ' FAIL |^regression:|^regress:' $(REGRESS_DIR).log | tail -40; \

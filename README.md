@@ -232,10 +232,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the landing checks: reference model, sign-off of lock, design, bench, coverage and mutants, the flow through placement, equivalence of the placed netlist, early sign-off and the floorplan check of A0 and the grade, the B1 listed bench runs at both periods and the many-seed regression; it routes nothing, so the respins, their proofs and every full sign-off run are left to `make signoff` |
-| `make sim`, `make sim-b0`, `make sim-b1`, `make sim-b1-1g` | every testbench run in Verilator, on the A0, B0 and B1 RTL (B1 also at 1.000 ns) |
-| `make regress` | random and phase runs over 50 seeds, every listed run and the late-acknowledgment run, on the A0, B0, grade and B1 RTLs at 1.111 and 1.000 ns, the B1 late runs under loss, the listed misses, and each run's cycles against its watchdog |
-| `make late-acks`, `make late-acks-1g`, `make late-acks-b1`, `make late-acks-1g-b1` | the late-acknowledgment run alone, on the A0 and the grade's RTL at 1.000 ns, and under loss on the B1 RTL at 1.111 and 1.000 ns |
+| `bash .ci/run` | the landing checks: reference model, sign-off of lock, design, bench, coverage and mutants, the flow through placement, equivalence of the placed netlist, early sign-off and the floorplan check of A0 and the grade, the B1 listed bench runs at both periods, the C0 listed bench runs at 1.111 ns and the many-seed regression; it routes nothing, so the respins, their proofs and every full sign-off run are left to `make signoff` |
+| `make sim`, `make sim-b0`, `make sim-b1`, `make sim-b1-1g`, `make sim-c0`, `make sim-c0-1g` | every testbench run in Verilator, on the A0, B0, B1 and C0 RTL (B1 and C0 also at 1.000 ns) |
+| `make regress` | random and phase runs over 50 seeds, every listed run and the late-acknowledgment run, on the A0, B0, grade, B1 and C0 RTLs at 1.111 and 1.000 ns, the B1 and C0 late runs under loss, the listed misses, and each run's cycles against its watchdog |
+| `make late-acks`, `make late-acks-1g`, `make late-acks-b1`, `make late-acks-1g-b1`, `make late-acks-c0` | the late-acknowledgment run alone, on the A0 and the grade's RTL at 1.000 ns, and under loss on the B1 RTL at 1.111 and 1.000 ns and on the C0 RTL at 1.111 ns |
 | `make model` | the Murphi models (needs the Debian package rumur; outside CI) |
 | `make gds` | the A0 flow to a routed, filled GDS |
 | `make b0-layout` | the two respin stages on the routed A0 database and the B0 GDS |
