@@ -85,8 +85,11 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_global_route.odb flow/detail_route.tcl $(
 	grep -E '^(route:|tns|wns|worst slack)' $(FLOW_DIR)/logs/7_route.log
 
 # The last repair runs on extracted parasitics of the routed database, and its
-# result is the final layout.
-$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/7_route.odb flow/eco.tcl $(LAYOUT_SETUP)
+# result is the final layout. A stepping with a stage of its own after routing
+# names that stage's database as ECO_START.
+ECO_START ?= $(FLOW_DIR)/7_route.odb
+
+$(FLOW_DIR)/8_eco.odb: $(ECO_START) flow/eco.tcl $(LAYOUT_SETUP)
 	START_DB=$< FINAL_DIR=$(FINAL_DIR) $(call layout_stage,flow/eco.tcl,$(FLOW_DIR)/logs/8_eco.log)
 	grep -E '^(eco:|tns|wns|worst slack)' $(FLOW_DIR)/logs/8_eco.log
 
