@@ -1,4 +1,4 @@
-# hand-off views of the steppings A0, B0 and B1, the 1.0 GHz grade and grade B1
+# hand-off views of the steppings A0, B0, B1 and C0, the 1.0 GHz grade and grade B1
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_A0_DIR ?= $(FINAL_DIR)
@@ -6,6 +6,10 @@ HANDOFF_B0_DIR ?= $(BUILD)/b0/flow/final
 HANDOFF_B1_DIR ?= $(BUILD)/b1/flow/final
 HANDOFF_1G_DIR ?= $(BUILD)/1g/flow/final
 HANDOFF_1G_B1_DIR ?= $(BUILD)/1g_b1/flow/final
+HANDOFF_C0_DIR ?= $(BUILD)/c0/flow/final
+
+# mk/layout_c0.mk names the same file, but make reads it after this one
+HANDOFF_C0_SETTINGS = flow/settings_c0.tcl
 
 # Each folder's eco/ holds the scripts and patches that lead from its start to it:
 # B1's take A0 through B0, and grade B1's take the grade's own layout.
@@ -21,9 +25,9 @@ HANDOFF_SCENES = $(foreach mode,func shift,$(foreach corner,ss tt ff,$(mode)_$(c
 scene_mode = $(firstword $(subst _, ,$(1)))
 scene_corner = $(lastword $(subst _, ,$(1)))
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-b1 handoff-1g handoff-1g-b1 handoff-bad
+.PHONY: handoff handoff-a0 handoff-b0 handoff-b1 handoff-c0 handoff-1g handoff-1g-b1 handoff-bad
 
-handoff: handoff-a0 handoff-b0 handoff-b1 handoff-1g handoff-1g-b1
+handoff: handoff-a0 handoff-b0 handoff-b1 handoff-c0 handoff-1g handoff-1g-b1
 handoff-a0: $(HANDOFF_DIR)/a0/manifest.json
 handoff-b0: $(HANDOFF_DIR)/b0/manifest.json
 handoff-b1: $(HANDOFF_DIR)/b1/manifest.json
@@ -34,6 +38,11 @@ handoff-1g: $(HANDOFF_DIR)/1g/manifest.json
 handoff-1g-b1:
 	$(MAKE) --no-print-directory 1g-b1-layout
 	$(MAKE) --no-print-directory $(HANDOFF_DIR)/1g_b1/manifest.json
+
+# C0's layout comes from its own sub-make in the same way.
+handoff-c0:
+	$(MAKE) --no-print-directory gds-c0
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/c0/manifest.json
 
 # The views of one layout:
 # $(call handoff_views,NAME,LAYOUT_DIR,RESPIN_FILES,MANIFEST_OPTIONS,REPORTS,SDC,SETTINGS).
@@ -94,6 +103,7 @@ $(eval $(call handoff_views,b0,$(HANDOFF_B0_DIR),$(HANDOFF_RESPIN),--respin $(HA
 $(eval $(call handoff_views,1g,$(HANDOFF_1G_DIR),,--grade,dropin_check.txt,$(G1_SDC),$(G1_SETTINGS)))
 $(eval $(call handoff_views,b1,$(HANDOFF_B1_DIR),$(HANDOFF_B1_RESPIN),--respin $(HANDOFF_B1_RESPIN),layer_comparison.txt,$(SDC),$(SETTINGS)))
 $(eval $(call handoff_views,1g_b1,$(HANDOFF_1G_B1_DIR),$(HANDOFF_1G_B1_RESPIN),$(HANDOFF_1G_B1_OPTIONS),$(HANDOFF_1G_B1_REPORTS),$(G1_SDC),$(G1_SETTINGS)))
+$(eval $(call handoff_views,c0,$(HANDOFF_C0_DIR),,--anew,dropin_check.txt,$(SDC),$(HANDOFF_C0_SETTINGS)))
 
 # The grade's layout is built by the grade's own make, which reads this file too.
 ifneq ($(abspath $(FLOW_DIR)),$(abspath $(G1_FLOW_DIR)))

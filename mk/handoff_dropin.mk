@@ -1,12 +1,12 @@
-# drop-in check of the abstract and timing models of the 1.0 GHz grade and of grade
-# B1 against A0's
+# drop-in check of the abstract and timing models of the 1.0 GHz grade, grade B1 and
+# stepping C0 against A0's
 
 DROPIN_VIEWS = $(TOP).lef $(foreach scene,$(HANDOFF_SCENES),$(TOP)_$(scene).lib)
 DROPIN_CHECK = $(PYTHON) scripts/dropin_check.py --top $(TOP) --reference $(HANDOFF_DIR)/a0
 DROPIN_CASES = $(HANDOFF_DIR)/cases/dropin
 DROPIN_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-.PHONY: dropin-check dropin-check-1g-b1 dropin-check-bad
+.PHONY: dropin-check dropin-check-1g-b1 dropin-check-c0 dropin-check-bad
 
 dropin-check: $(HANDOFF_DIR)/1g/dropin_check.txt
 
@@ -14,8 +14,12 @@ dropin-check-1g-b1:
 	$(MAKE) --no-print-directory 1g-b1-layout
 	$(MAKE) --no-print-directory $(HANDOFF_DIR)/1g_b1/dropin_check.txt
 
+dropin-check-c0:
+	$(MAKE) --no-print-directory gds-c0
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/c0/dropin_check.txt
+
 # The old report goes first, so a failed check leaves no earlier pass behind.
-$(foreach name,1g 1g_b1,$(HANDOFF_DIR)/$(name)/dropin_check.txt): $(HANDOFF_DIR)/%/dropin_check.txt: \
+$(foreach name,1g 1g_b1 c0,$(HANDOFF_DIR)/$(name)/dropin_check.txt): $(HANDOFF_DIR)/%/dropin_check.txt: \
         $(addprefix $(HANDOFF_DIR)/a0/,$(DROPIN_VIEWS)) $(addprefix $(HANDOFF_DIR)/%/,$(DROPIN_VIEWS)) \
         scripts/dropin_check.py
 	rm -f $@ $@.new

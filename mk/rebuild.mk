@@ -1,11 +1,13 @@
 # rebuild check of steppings A0 and B0 and of the 1.0 GHz grade against the
-# netlists and DEF of release 1.2, and of stepping B1 and grade B1 against those
-# of release 1.4
+# netlists and DEF of release 1.2, of stepping B1 and grade B1 against those of
+# release 1.4, and of stepping C0 against those of release 1.5
 
 RELEASE = 1.2
 RELEASE_DIGEST_FILE = signoff/release_$(RELEASE).sha256
 RELEASE_B1 = 1.4
 RELEASE_B1_DIGEST_FILE = signoff/release_$(RELEASE_B1).sha256
+RELEASE_C0 = 1.5
+RELEASE_C0_DIGEST_FILE = signoff/release_$(RELEASE_C0).sha256
 RELEASE_DIGEST = $(PYTHON) scripts/release_digest.py
 G1_NETLIST = $(G1_FLOW_DIR)/synth/$(TOP).v
 G1_FINAL_NETLIST = $(G1_FLOW_DIR)/final/$(TOP).v
@@ -14,9 +16,17 @@ REBUILD_GRADE_RESULTS = $(G1_NETLIST) $(G1_FINAL_DEF) $(G1_FINAL_NETLIST)
 REBUILD_RESULTS = $(REBUILD_STEPPING_RESULTS) $(REBUILD_GRADE_RESULTS)
 REBUILD_B1_RESULTS = $(B1_NETLIST) $(B1_REFERENCE) $(B1_FINAL_DEF) $(B1_FINAL_NETLIST) $(G1B1_REFERENCE) $(G1B1_FINAL_DEF) \
     $(G1B1_FINAL_NETLIST)
+C0_NETLIST = $(C0_FLOW_DIR)/synth/$(TOP).v
+C0_FINAL_NETLIST = $(C0_FINAL_DIR)/$(TOP).v
+REBUILD_C0_RESULTS = $(C0_NETLIST) $(C0_FINAL_DEF) $(C0_FINAL_NETLIST)
 REBUILD_BAD = $(BUILD)/rebuild_bad
 
-.PHONY: release-digest release-digest-b1 check-rebuild check-rebuild-bad
+# each release: its digest file, the target that writes it, and its results
+REBUILD_RELEASES = '$(RELEASE_DIGEST_FILE) release-digest $(REBUILD_RESULTS)' \
+    '$(RELEASE_B1_DIGEST_FILE) release-digest-b1 $(REBUILD_B1_RESULTS)' \
+    '$(RELEASE_C0_DIGEST_FILE) release-digest-c0 $(REBUILD_C0_RESULTS)'
+
+.PHONY: release-digest release-digest-b1 release-digest-c0 check-rebuild check-rebuild-bad
 
 # run only when a release is cut
 release-digest:
@@ -34,44 +44,66 @@ release-digest-b1:
 	    --file 'grade B1 reference netlist=$(G1B1_REFERENCE)' --file 'grade B1 final netlist=$(G1B1_FINAL_NETLIST)' \
 	    --file 'grade B1 final DEF=$(G1B1_FINAL_DEF)'
 
+release-digest-c0:
+	$(RELEASE_DIGEST) --write $(RELEASE_C0_DIGEST_FILE) --release $(RELEASE_C0) \
+	    --file 'C0 synthesized netlist=$(C0_NETLIST)' --file 'C0 final netlist=$(C0_FINAL_NETLIST)' \
+	    --file 'C0 final DEF=$(C0_FINAL_DEF)'
+
 # This file is read before the B0 flow's, so the results are made by a second make
 # once every rule is known. The grade's files have no rule in this make, so the
 # grade's own make builds them, its DEF ahead of the final netlist that has no rule
-# and is written with it, and grade B1's follow through 1g-b1-layout. An edit of a
-# make file rebuilds nothing, because no result depends on one. The check fails
-# when a make file is newer than a result, to avoid a pass on a build that
-# predates the edit.
+# and is written with it, and grade B1's follow through 1g-b1-layout. C0's come
+# from its own make in the same order. An edit of a make file rebuilds nothing,
+# because no result depends on one. The check fails when a make file is newer than
+# a result, to avoid a pass on a build that predates the edit.
 REBUILD_MAKE_FILES = Makefile $(filter-out mk/rebuild.mk,$(wildcard mk/*.mk tools/*.mk))
 
 # The digest names its files by path, so a build in another folder fails here
-# rather than leaving the release's own files checked. Both releases are checked
-# before the target fails on either.
+# rather than leaving the release's own files checked. A release whose digest file
+# is missing fails too (release 1.5 until it is cut), and every release is checked
+# before the target fails on any of them.
 check-rebuild:
-	@for pair in '$(RELEASE_DIGEST_FILE) $(REBUILD_RESULTS)' '$(RELEASE_B1_DIGEST_FILE) $(REBUILD_B1_RESULTS)'; do \
-	    set -- $$pair; digest=$$1; shift; \
+	@for release in $(REBUILD_RELEASES); do \
+	    set -- $$release; digest=$$1; shift 2; \
+	    if [ ! -f $$digest ]; then \
+	        echo "check-rebuild: $$digest does not exist, so the check fails after the other releases"; continue; \
+	    fi; \
 	    test "$$(awk 'NF && !/^#/ { print $$(NF - 1) }' $$digest | sort)" = "$$(printf '%s\n' "$$@" | sort)" \
 	        || { echo "check-rebuild: FAIL, the results of this build are not the files that $$digest lists"; exit 1; }; \
 	done
-	$(MAKE) --no-print-directory $(REBUILD_STEPPING_RESULTS) $(B1_NETLIST) $(B1_REFERENCE) $(B1_FINAL_DEF) rtl-1g
+	$(MAKE) --no-print-directory $(REBUILD_STEPPING_RESULTS) $(B1_NETLIST) $(B1_REFERENCE) $(B1_FINAL_DEF) rtl-1g c0-rtl
 	$(G1_MAKE) $(REBUILD_GRADE_RESULTS)
 	$(MAKE) --no-print-directory 1g-b1-layout 1g-b1-reference
-	@newer=$$(for result in $(REBUILD_RESULTS) $(REBUILD_B1_RESULTS); do find $(REBUILD_MAKE_FILES) -newer $$result; done \
-	    | sort -u); \
-	if [ -n "$$newer" ]; then echo "check-rebuild: FAIL, the build predates an edit of" $$newer; exit 1; fi
-	@status=0; $(RELEASE_DIGEST) --check $(RELEASE_DIGEST_FILE) || status=1; \
-	$(RELEASE_DIGEST) --check $(RELEASE_B1_DIGEST_FILE) || status=1; exit $$status
+	$(C0_MAKE) $(REBUILD_C0_RESULTS)
+	@status=0; for release in $(REBUILD_RELEASES); do \
+	    set -- $$release; digest=$$1; target=$$2; shift 2; \
+	    newer=$$(for result in "$$@"; do find $(REBUILD_MAKE_FILES) -newer $$result; done | sort -u); \
+	    if [ ! -f $$digest ]; then \
+	        echo "check-rebuild: FAIL, $$digest does not exist, and make $$target writes it when the release is cut"; \
+	        status=1; \
+	    elif [ -n "$$newer" ]; then \
+	        echo "check-rebuild: FAIL, the build of the files that $$digest lists predates an edit of" $$newer; status=1; \
+	    else \
+	        $(RELEASE_DIGEST) --check $$digest || status=1; \
+	    fi; \
+	done; exit $$status
 
 # Each bad case is a final DEF with its die moved by one database unit: A0's and the
-# grade's against release 1.2, and B1's against release 1.4. The target passes only
-# when the check fails on that DEF's row alone and matches every other file of its
-# release.
-check-rebuild-bad: $(FINAL_DEF) rtl-1g
+# grade's against release 1.2, B1's against release 1.4 and C0's against release
+# 1.5. The target passes only when the check fails on that DEF's row alone and
+# matches every other file of its release, so C0's case fails until the digest
+# file of release 1.5 exists.
+check-rebuild-bad: $(FINAL_DEF) rtl-1g c0-rtl
 	$(G1_MAKE) $(G1_FINAL_DEF)
 	$(MAKE) --no-print-directory $(B1_FINAL_DEF)
+	$(C0_MAKE) $(C0_FINAL_DEF)
 	@set -e; for case in "a0 $(FINAL_DEF) $(RELEASE_DIGEST_FILE) $(words $(REBUILD_RESULTS)) A0 final DEF" \
 	        "1g $(G1_FINAL_DEF) $(RELEASE_DIGEST_FILE) $(words $(REBUILD_RESULTS)) grade final DEF" \
-	        "b1 $(B1_FINAL_DEF) $(RELEASE_B1_DIGEST_FILE) $(words $(REBUILD_B1_RESULTS)) B1 final DEF"; do \
+	        "b1 $(B1_FINAL_DEF) $(RELEASE_B1_DIGEST_FILE) $(words $(REBUILD_B1_RESULTS)) B1 final DEF" \
+	        "c0 $(C0_FINAL_DEF) $(RELEASE_C0_DIGEST_FILE) $(words $(REBUILD_C0_RESULTS)) C0 final DEF"; do \
 	    set -- $$case; name=$$1; def=$$2; digest=$$3; files=$$4; shift 4; \
+	    test -f $$digest || { echo "check-rebuild-bad: FAIL, $$digest does not exist, so the changed $$* can't be checked"; \
+	        exit 1; }; \
 	    mkdir -p $(REBUILD_BAD)/$$name; \
 	    sed '0,/^DIEAREA ( 0 0 )/s//DIEAREA ( 1 0 )/' $$def > $(REBUILD_BAD)/$$name/$(TOP).def; \
 	    test "$$(cmp -l $$def $(REBUILD_BAD)/$$name/$(TOP).def | wc -l)" -eq 1 \

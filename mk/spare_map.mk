@@ -12,8 +12,10 @@ spare_files = $(foreach change,$(1),$(lastword $(subst =, ,$(change))))
 spare-map: $(foreach name,a0 b0 b1 1g,$(HANDOFF_DIR)/$(name)/spare_map.json)
 	$(MAKE) --no-print-directory 1g-b1-layout
 	$(MAKE) --no-print-directory $(HANDOFF_DIR)/1g_b1/spare_map.json
+	$(MAKE) --no-print-directory gds-c0
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/c0/spare_map.json
 
-# A0 and the grade may have no spare in use.
+# A0, the grade and C0 are first layouts, so none of them may have a spare in use.
 $(HANDOFF_DIR)/a0/spare_map.json: $(HANDOFF_A0_DIR)/$(TOP).v $(HANDOFF_A0_DIR)/$(TOP).def scripts/spare_map.py flow/spares.tcl
 	@mkdir -p $(@D)
 	$(SPARE_MAP) --netlist $(HANDOFF_A0_DIR)/$(TOP).v --def $(HANDOFF_A0_DIR)/$(TOP).def --layout-name a0 --out $@
@@ -21,6 +23,10 @@ $(HANDOFF_DIR)/a0/spare_map.json: $(HANDOFF_A0_DIR)/$(TOP).v $(HANDOFF_A0_DIR)/$
 $(HANDOFF_DIR)/1g/spare_map.json: $(HANDOFF_1G_DIR)/$(TOP).v $(HANDOFF_1G_DIR)/$(TOP).def scripts/spare_map.py flow/spares.tcl
 	@mkdir -p $(@D)
 	$(SPARE_MAP) --netlist $(HANDOFF_1G_DIR)/$(TOP).v --def $(HANDOFF_1G_DIR)/$(TOP).def --layout-name 1g --out $@
+
+$(HANDOFF_DIR)/c0/spare_map.json: $(HANDOFF_C0_DIR)/$(TOP).v $(HANDOFF_C0_DIR)/$(TOP).def scripts/spare_map.py flow/spares.tcl
+	@mkdir -p $(@D)
+	$(SPARE_MAP) --netlist $(HANDOFF_C0_DIR)/$(TOP).v --def $(HANDOFF_C0_DIR)/$(TOP).def --layout-name c0 --out $@
 
 # B0 must use exactly the spares that the respin scripts listed, and the count
 # confirms first that those are the cells whose pins differ from A0.

@@ -17,6 +17,8 @@ COPIED = [f"{TOP}.gds", f"{TOP}.v", f"{TOP}.spef"]
 # the stepping whose function each grade layout carries
 GRADE_STEPPINGS = {"1g": "B0", "1g_b1": "B1"}
 STARTS = {"A0": "the routed A0 database", "grade": "the grade's routed database"}
+# the RTL of each stepping that is laid out anew rather than respun
+NEW_LAYOUTS = {"c0": "the C0 RTL (the B1 RTL with the clock gates of the patches in c0/)"}
 
 
 def expected_views():
@@ -105,12 +107,14 @@ def git(*arguments):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--folder", required=True, help="hand-off folder of one layout")
-    parser.add_argument("--stepping", required=True, help="a0, b0, b1, 1g or 1g_b1")
+    parser.add_argument("--stepping", required=True, help="a0, b0, b1, c0, 1g or 1g_b1")
     parser.add_argument("--layout", required=True, help="folder of the final layout that the views come from")
     parser.add_argument("--layout-sums", required=True, help="sha256sum of the final layout's files")
     parser.add_argument("--checks", nargs="*", default=[], help="summaries of the constraint checks")
     parser.add_argument("--respin", nargs="*", default=[], help="respin scripts copied into eco/")
     parser.add_argument("--base", action="store_true", help="the stepping is the base layout, without respin scripts")
+    parser.add_argument("--anew", action="store_true",
+                        help="a stepping laid out anew from its own RTL, without respin scripts")
     parser.add_argument("--grade", action="store_true",
                         help="a layout of the 1.0 GHz grade; without --respin, the one laid out anew")
     parser.add_argument("--start", choices=sorted(STARTS), default="A0",
@@ -150,8 +154,14 @@ def main():
     # respin scripts
     eco = os.path.join(folder, "eco")
     scripts = sorted(os.listdir(eco)) if os.path.isdir(eco) else []
-    if arguments.base or (arguments.grade and not arguments.respin):
-        if arguments.grade:
+    if arguments.base or arguments.anew or (arguments.grade and not arguments.respin):
+        if arguments.anew:
+            rtl = NEW_LAYOUTS.get(arguments.stepping)
+            if not rtl:
+                faults.append(f"no RTL is known for a new layout of {arguments.stepping}")
+            respin = (f"{arguments.stepping.upper()} is laid out anew from {rtl}, and no respin script changes it, "
+                      f"so eco/ is empty.")
+        elif arguments.grade:
             respin = ("The 1.0 GHz grade is laid out anew from the B0 RTL, and no respin script changes it, "
                       "so eco/ is empty.")
         else:

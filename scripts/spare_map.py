@@ -230,7 +230,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="final netlist, without fill and tap cells")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF, every cell placed")
-    parser.add_argument("--layout-name", required=True, help="a0, b0 or 1g")
+    parser.add_argument("--layout-name", required=True, help="a0, b0, b1, c0, 1g or 1g_b1")
     parser.add_argument("--lef", action="append", required=True, help="standard-cell LEF, for sizes and pin directions")
     parser.add_argument("--spares", default="flow/spares.tcl", help="the script that inserts the clusters")
     parser.add_argument("--expect-used", action="append", default=[], metavar="LIST",
