@@ -637,11 +637,11 @@ written, and cleared at A-MAT by the first counted sub-acknowledgment or
 timeout event. A bank serves one access a cycle, in this order: a forced
 read of the timeout pointer, the A-IN read, a write, and a read of the
 pointer in an idle cycle. A write from HDR that finds the bank taken waits in
-that bank's two-entry holding queue, and queued writes go to the bank in
+that bank's three-entry holding queue, and queued writes go to the bank in
 order. The match looks in the holding queue by ID and takes the newest copy,
 so a sub-acknowledgment that arrives in the cycle after its header left is
 matched against the queued word. ``table_queue_full`` stops the builder from
-claiming an entry whose bank could then have more than two writes waiting,
+claiming an entry whose bank could then have more than three writes waiting,
 counting the claims not yet written. Note that a stream of
 sub-acknowledgments to one bank holds that bank's writes, and the builder
 then waits at the next entry of that bank until the stream has a gap.

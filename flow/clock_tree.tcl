@@ -144,10 +144,21 @@ foreach {iterm original} $macro_clock_pins {
     set box [$macro getBBox]
     set gap [dbu 1.0]
     if {$x < ([$box xMin] + [$box xMax]) / 2} {
-        $buffer setLocation [expr {[$box xMin] - $gap - $buffer_width}] $y
+        set x [expr {[$box xMin] - $gap - $buffer_width}]
     } else {
-        $buffer setLocation [expr {[$box xMax] + $gap}] $y
+        set x [expr {[$box xMax] + $gap}]
     }
+
+    # A layout whose leaves lie far from the macros may set clock_macro_buffer_reach,
+    # the share of the way from the leaf buffer to the macro pin at which the macro's
+    # buffer is placed, so that the buffer and not the leaf's input net drives the
+    # long wire.
+    if {[info exists clock_macro_buffer_reach]} {
+        lassign [$best getLocation] bx by
+        set x [expr {round($bx + $clock_macro_buffer_reach * ($x - $bx))}]
+        set y [expr {round($by + $clock_macro_buffer_reach * ($y - $by))}]
+    }
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 }
 global_connect
