@@ -54,11 +54,11 @@ signoff-scripts-b0: $(B0_FINAL_GDS)
 	if [ -n "$$failed" ]; then echo "signoff-scripts-b0: failed:$$failed"; exit 1; fi; \
 	echo "signoff-scripts-b0: all passed"
 
-# From a clean checkout: the steppings A0, B0 and B1, the 1.0 GHz grade and grade
-# B1 to GDS, the sign-off command on each configuration, then the project's own
-# checks of each, the hand-off views of all five with the drop-in check of both
-# grade layouts against A0, the rebuild check against the releases, and the
-# many-seed regression of the bench. Every verdict is printed before the target
+# From a clean checkout: the steppings A0, B0, B1 and C0, the 1.0 GHz grade and
+# grade B1 to GDS, the sign-off command on each configuration, then the project's
+# own checks of each, the hand-off views of all six with the drop-in check of the
+# grade, grade B1 and C0 against A0, the rebuild check against the releases, and
+# the many-seed regression of the bench. Every verdict is printed before the target
 # fails on any of them.
 SIGNOFF_1G_OUT = $(BUILD)/signoff/full_1g
 
@@ -69,12 +69,14 @@ SIGNOFF_SIDE_BY_SIDE = 2
 SIGNOFF_SIDE_JOBS = 7
 SIGNOFF_RUNS = $(SIGNOFF_CONFIG):$(SIGNOFF_OUT) $(B0_SIGNOFF_CONFIG):$(SIGNOFF_B0_OUT) \
     $(G1_SIGNOFF_CONFIG):$(SIGNOFF_1G_OUT) $(B1_SIGNOFF_CONFIG):$(SIGNOFF_B1_OUT) \
-    $(G1B1_SIGNOFF_CONFIG):$(SIGNOFF_1G_B1_OUT)
+    $(G1B1_SIGNOFF_CONFIG):$(SIGNOFF_1G_B1_OUT) $(C0_SIGNOFF_CONFIG):$(SIGNOFF_C0_OUT)
 
 signoff: $(FINAL_GDS) $(B0_FINAL_GDS) $(B0_NETLIST) $(MACRO_VIEWS)
 	$(MAKE) --no-print-directory gds-1g
 	$(MAKE) --no-print-directory b1-layout b1-synth b1-reference 1g-b1-layout 1g-b1-reference
-	$(MAKE) --no-print-directory power-sources b0-power-sources power-sources-1g b1-power-sources 1g-b1-power-sources
+	$(MAKE) --no-print-directory gds-c0
+	$(MAKE) --no-print-directory power-sources b0-power-sources power-sources-1g b1-power-sources 1g-b1-power-sources \
+	    power-sources-c0
 	status=0; set --; \
 	for run in $(SIGNOFF_RUNS); do \
 	    out=$${run#*:}; mkdir -p $$(dirname $$out); \
@@ -88,6 +90,7 @@ signoff: $(FINAL_GDS) $(B0_FINAL_GDS) $(B0_NETLIST) $(MACRO_VIEWS)
 	$(MAKE) --no-print-directory signoff-scripts-1g || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts-b1 || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts-1g-b1 || status=1; \
+	$(MAKE) --no-print-directory signoff-checks-c0 || status=1; \
 	$(MAKE) --no-print-directory timing-groups-1g || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-bad dropin-check-bad spare-map-bad || status=1; \
