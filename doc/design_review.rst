@@ -17,7 +17,9 @@ specification, 1.0 GHz grade), and DR-28 and DR-29 from its release as a
 drop-in for A0. DR-30 comes from the late-acknowledgment run written for
 DR-24, DR-31 to DR-33 from a review of the plan of stepping B1 (Yelm-RPE
 specification, Stepping B1), and DR-34 and DR-35 from the bench's late runs
-while B1 was made.
+while B1 was made. PS-1 to PS-4 come from a review of the plan of the power
+stepping C0 (Yelm-RPE specification, Stepping C0), and DR-36 from writing
+its RTL.
 
 Bench runs are named by their plusarg (``+test=NAME``). Layout runs are the
 first placement, the first full pass to GDS and sign-off, the floorplan
@@ -475,6 +477,60 @@ their sign-off).
      - The check fails at the bound on every stepping.
      - ``make sim-b1-mismatch``: the B0 bench with 297 entries held fails on
        the B1 RTL with "entry not taken in the last lap".
+   * - PS-1
+     - The power levers of stepping C0 named stages that A0 already gates on
+       their valids, and the workload keeps a header and a
+       sub-acknowledgment in nearly every cycle, so those gates are open
+       almost always and gating them again saves nothing. What A0 clocks in
+       every cycle without need lies elsewhere.
+     - high
+     - B1's power is broken down from the sign-off's own activity, every
+       flop bank listed as gated or ungated with its load duty, and the
+       levers are taken from the ungated banks whose bits change a few at a
+       time (run record Power plan of stepping C0).
+     - The breakdown of B1 and of C0 (``scripts/power_breakdown.py``) and
+       each lever's measured gain beside its expected gain (run records
+       Layout of stepping C0 and release 1.5).
+   * - PS-2
+     - The hold cells at macro inputs are set by the macros' 50 ps hold,
+       not by the tree's skew, and new gate groups add leaf crossings that
+       take hold cells of their own, so a hold lever could add cells back.
+     - high
+     - The macro-input hold cells stay, as no clock plan clocks the macros
+       early. Every new gate group is charged with the hold cells on paths
+       that end at it (``scripts/hold_crossings.py``), measured on the
+       first layout pass and on the final one.
+     - Hold cells by cause on C0's final netlist against A0's 3,295 (run
+       record Layout of stepping C0).
+   * - PS-3
+     - Only the bench compares C0 with B1. A gate enable that loads too
+       rarely passes every run that does not read the stale value, and
+       lowers the power figure.
+     - high
+     - Each changed unit of C0 is proven equal to the same unit of B1,
+       cycle by cycle at its outputs with its registers matched, by
+       k-induction on smtbmc with z3, and ``make signoff`` runs the proofs.
+     - ``make c0-proofs`` and its planted cases ``make c0-proofs-bad``; the
+       sign-off's fault ``c0_enable_drops_load``.
+   * - PS-4
+     - The flow levers sit in files that A0 and the grade read. A change
+       there moves A0's tree, so the released layouts could no longer be
+       built again.
+     - high
+     - C0's layout changes are in its own settings file and in a stage that
+       only C0's make targets call. The two shared files that changed read
+       a setting only where C0 sets it.
+     - The rebuild check of release 1.5: the digests of releases 1.2 and
+       1.4 unchanged.
+   * - DR-36
+     - The specification gave each bank a two-entry holding queue that
+       stops the builder at more than two writes waiting. The RTL has three
+       slots and stops the fourth claim.
+     - low
+     - The specification now states three entries, as the RTL and every
+       released layout have.
+     - The bench's runs on every stepping; the queue's gate in C0 is proven
+       against B1's queue.
 
 The review also recomputed and found sound: the forward and return latencies
 of 9 and 5 cycles against 12 and 6, the lead of each tracker increment over

@@ -617,6 +617,73 @@ SS against the grade's +26.8 ps, because the clock arrival that sets its
 input budget rose by 0.4 ps, and the grade's hold (+8.5 ps) and IR drop; its
 power is 64.80 mW against the grade's 64.87 mW.
 
+Taking C0 in B1's place
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Stepping C0 is a new layout of the 900 MHz block whose function is B1's,
+with the clock gates of the specification (Stepping C0). It keeps A0's
+outline, pins, blockages, power grid and port budgets, and its abstract and
+timing-model pins equal A0's (``make dropin-check-c0``), so it takes B1's
+place as the grade takes A0's (Taking the grade in A0's place). Every port
+behaves as on B1, cycle for cycle. Software written for B1 runs on C0
+unchanged, with B1's bounds on late sub-acknowledgments.
+
+The figures below come from the sign-off of C0 on the layout that
+``make gds-c0`` builds (run record of release 1.5) and from
+``make check-clock-tree-c0``; B1's come from sign-off run 14. The arrivals
+are the sign-off's mean ``clk`` arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - item
+     - B1
+     - C0
+     - what the chip changes
+   * - power, typical corner, workload
+     - 57.26 mW, 42.1 mW of it the macros
+     - 52.74 mW, 42.1 mW of it the macros
+     - the supply budget, 4.52 mW less
+   * - static IR drop, same M8 straps and sources
+     - 1.07% VDD, 1.14% VSS (8.0 mV)
+     - 1.04% VDD (7.3 mV), 1.13% VSS (7.9 mV)
+     - nothing
+   * - setup at SS, hold at FF (func)
+     - +42.4 ps, +2.9 ps
+     - +27.3 ps, +5.9 ps
+     - nothing
+   * - mean ``clk`` arrival at the port registers, SS / TT / FF
+     - 285.6 / 201.0 / 154.2 ps
+     - 337.8 / 230.7 / 171.6 ps
+     - the neighbours' port registers are balanced 52.2 / 29.7 / 17.4 ps
+       later
+   * - ``clk`` insertion delay over all sinks, SS / TT / FF
+     - 286 to 329 / 200 to 231 / 151 to 179 ps
+     - 342 to 391 / 229 to 271 / 167 to 206 ps
+     - the chip's clock balance moves by the difference
+   * - ``clk`` skew over all sinks, SS / TT / FF
+     - 43 / 31 / 28 ps
+     - 48 / 42 / 39 ps
+     - nothing
+   * - mean ``ref_clk`` arrival, SS / TT / FF
+     - 45.2 / 31.1 / 23.4 ps
+     - 50.4 / 34.5 / 26.1 ps
+     - nothing beyond 5.2 ps
+   * - timing models and constraints
+     - ``build/handoff/b1``
+     - ``build/handoff/c0``
+     - the Liberty and stand-alone SDC of each mode and corner
+   * - spare cells
+     - B0's 94 clusters, 27 cells used
+     - 84 clusters of 14 (1,176 cells), none used
+     - a metal-only change of C0 starts from C0's own map
+
+The ``ID`` register reads 0x59525045 on C0 as on every other stepping, and
+C0 adds no register. A chip tells C0 from B1 by its own revision
+identification, outside this block, and needs to only for the clock balance
+and the supply budget above, since the function is the same.
+
 Estimates
 ---------
 

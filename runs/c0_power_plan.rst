@@ -383,3 +383,168 @@ The other levers are smaller and are not counted in the margin:
 
 Where the measured figure falls short, the cause is read from C0's own
 breakdown with the same script.
+
+Measured gains
+--------------
+
+C0's own sign-off (run record Layout of stepping C0, pass 4) gives
+52.74 mW, 4.52 mW below B1 and 2.76 mW below the goal. The same script on
+C0's power table and final netlist gives:
+
+.. list-table:: C0 beside B1 by class (mW)
+   :header-rows: 1
+
+   * - class
+     - B1
+     - C0
+     - change
+   * - clock tree
+     - 4.501
+     - 3.379
+     - -1.122
+   * - clock gates
+     - 0.140
+     - 0.252
+     - +0.112
+   * - registers
+     - 7.067
+     - 3.723
+     - -3.344
+   * - inverters on register outputs
+     - 0.387
+     - 0.395
+     - +0.008
+   * - logic
+     - 2.605
+     - 2.383
+     - -0.222
+   * - hold cells
+     - 0.193
+     - 0.241
+     - +0.048
+   * - port buffers
+     - 0.161
+     - 0.162
+     - +0.001
+   * - spares
+     - 0.103
+     - 0.092
+     - -0.011
+   * - standard cells
+     - 15.156
+     - 10.629
+     - -4.527
+
+.. list-table:: C0 beside B1 by unit (mW)
+   :header-rows: 1
+
+   * - unit
+     - B1
+     - C0
+   * - replica table
+     - 3.124
+     - 1.104
+   * - message builder
+     - 2.688
+     - 2.600
+   * - join tracker
+     - 2.309
+     - 1.571
+   * - configuration
+     - 1.503
+     - 0.812
+   * - acknowledgment ingress
+     - 1.312
+     - 0.972
+   * - egress FIFO
+     - 0.704
+     - 0.672
+   * - remap
+     - 0.654
+     - 0.627
+   * - completion
+     - 0.650
+     - 0.153
+   * - map cache
+     - 0.629
+     - 0.691
+   * - host ingress
+     - 0.625
+     - 0.245
+   * - extent splitter, timer, resets
+     - 0.167
+     - 0.255
+   * - macro clock buffers, top-level repair and hold cells
+     - 0.789
+     - 0.926
+
+.. list-table:: Each lever, expected and measured (mW)
+   :header-rows: 1
+
+   * - lever
+     - expected, flops
+     - measured, flops
+     - measured load duty
+   * - live bits
+     - 0.99
+     - 1.065
+     - 0.031
+   * - write queues
+     - 0.42
+     - 0.463
+     - 0.106
+   * - tracker selects and waiting bits
+     - 0.59
+     - 0.645
+     - 0.050
+   * - free tags
+     - 0.20
+     - 0.218
+     - 0.032
+   * - completion words
+     - 0.27
+     - 0.289
+     - 0.088
+   * - configuration words
+     - 0.50
+     - 0.521
+     - 0.002
+   * - acknowledgment skid
+     - 0.12
+     - 0.108
+     - 0.000
+   * - timeout slots
+     - 0.04
+     - 0.037
+     - 0.000
+   * - flops of the 3,309 gated bits
+     - 3.11
+     - 3.347
+     -
+   * - the gates' own power
+     - -0.08 (136 gates)
+     - -0.112 (141 gates)
+     -
+   * - tree above the gates, with A0's tree settings (pass 1)
+     - 2.42
+     - 0.600
+     -
+   * - tree plan: smaller buffers, macro buffers moved (pass 1 to pass 4)
+     - not counted
+     - 0.516
+     -
+   * - downsizing after routing (flow's estimate)
+     - about 0.1
+     - 0.06
+     -
+
+The flops gave slightly more than expected, because the gates open less
+often than the plan assumed. The tree gave a quarter of its expected share:
+the plan took the tree above the gates to shrink with its clock pins, but the
+ungated flops, the 377 gates and the 19 macros still spread over the whole
+core, and the tree's wires, which carry most of its switching power, still
+span it (3.60 mW for 4,637 pins in B1, 3.00 mW for 1,459 in pass 1). Logic
+fell by 0.22 mW, mostly from the load multiplexers that the gates replace in
+the gated banks. With the enable logic inside that figure, the allowance of
+10% was not needed. The sum, 4.53 mW, is 2.6 times the cut that the goal
+asks for.

@@ -7,8 +7,9 @@ cycle by cycle at its outputs and with its registers matched by name
 sby in prove mode with the smtbmc engine and z3. A proof that ends in anything
 but PASS (a counterexample, UNKNOWN, an error or the time limit of 1,800 s) is
 a failure. The top changes only by connecting ``scan_en`` and is checked as
-wiring instead. The figures below come from the C0 patches of ``c0/`` as they
-stood when this record was written, against ``build/b1/rtl``.
+wiring instead. The figures below come from the C0 patches of ``c0/`` of
+commit 8508f01, unchanged since, against the B1 RTL that ``make b1-rtl``
+builds.
 
 The miter
 ---------
@@ -215,7 +216,10 @@ C0 with the host ingress's free tag groups deaf to a release. On a copy of the
 repository, ``make c0-proofs`` then failed in 153 s with
 ``c0-proof rpe_host_ingress: FAIL, smtbmc z3, depth 2, 4.8 s (counterexample
 on register free_tags, ...)`` and ``c0-proofs: FAIL``, and passed the other
-five units. ``make c0-proof-host_ingress`` fails on it alone in 11 s.
+five units. ``make c0-proof-host_ingress`` fails on it alone in 11 s, and
+the sign-off configuration of C0 names that command for the fault. In C0's
+sign-off on commit 6c52d25 the faults check caught it (run record of release
+1.5).
 
 What the proofs do not cover
 ----------------------------

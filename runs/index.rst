@@ -400,3 +400,50 @@ counts global-route edges over the adjusted capacity.
      - as run 14
      - 0
      - as run 14
+   * - C0 pass 1 (A0's tree settings, commit b6e93a6), sign-off power,
+       slack and electrical
+     - ``c0_layout.rst``
+     - GDS; power 53.33 mW; one macro input missed hold
+     - 0 (worst +31.8)
+     - 0
+     - -0.13 at FF
+     - 0
+     - not run
+     - 17,067 at synthesis
+   * - C0 tree trials at placement, six buffer lists
+     - ``c0_layout.rst``
+     - clock tree; flow's power estimate 11.0 to 11.6 mW of cells
+     - 0 (worst +20.5 to +48.1)
+     - 0
+     - not judged
+     - not run
+     - not run
+     - as pass 1
+   * - C0 passes 2 and 3 (smaller tree, hold and slew repair)
+     - ``c0_layout.rst``
+     - GDS, full sign-off of pass 3: all but the unwritten faults; the
+       project's clock tree check failed (68.4 ps at 13 macro buffer inputs)
+     - 0 (worst +31.9)
+     - 0
+     - +14.8 at FF
+     - 0
+     - 0
+     - as pass 1
+   * - C0 macro clock buffer trials, three full layouts
+     - ``c0_layout.rst``
+     - GDS; one of three passes the clock tree check
+     - 0 (flow, worst +18.8 to +24.7)
+     - 0
+     - flow, +7.9 to +17.5
+     - 0
+     - not run
+     - as pass 1
+   * - C0 sign-off (pass 4, commit 6c52d25), ``--record``
+     - ``release_1.5.rst``
+     - GDS, full sign-off, PASS: 29 checks; power 52.74 mW
+     - 0 (worst +27.3)
+     - 0
+     - +5.9 at FF
+     - 0
+     - 0
+     - 17,067 at synthesis

@@ -84,3 +84,20 @@ yelm_rpe_b1,setup_slack_ns,0.042398
 yelm_rpe_b1,synth_cells,40451
 yelm_rpe_b1,timed_endpoints,47985
 yelm_rpe_b1,wire_length_um,496819
+yelm_rpe_c0,bench_ack_per_kcycle,1000
+yelm_rpe_c0,bench_completion_latency_cycles,5
+yelm_rpe_c0,bench_hit_latency_cycles,9
+yelm_rpe_c0,bench_replica_per_kcycle,1000
+yelm_rpe_c0,cell_area_um2,7836.44
+yelm_rpe_c0,core_area_um2,38529.8
+yelm_rpe_c0,die_area_um2,39382.4
+yelm_rpe_c0,excepted_endpoints,18
+yelm_rpe_c0,exceptions,8
+yelm_rpe_c0,hold_slack_ns,0.005852
+yelm_rpe_c0,max_delays_ns,1
+yelm_rpe_c0,period_ns,1.111
+yelm_rpe_c0,power_mw,52.7361
+yelm_rpe_c0,setup_slack_ns,0.027347
+yelm_rpe_c0,synth_cells,39042
+yelm_rpe_c0,timed_endpoints,48233
+yelm_rpe_c0,wire_length_um,496772

@@ -13,6 +13,10 @@ B0's function for hosts that clock the DPU core at 1.0 GHz, in A0's outline
 with its own spare cells. Stepping B1 and grade B1 are metal-only respins of
 the routed B0 and grade layouts that correct the replica table's allocator,
 so that the bound on a late sub-acknowledgment holds whatever is live.
+Stepping C0 is a new layout of the 900 MHz block with B1's function that
+clock-gates the flop banks B1 clocks without need, and draws 52.7 mW against
+B1's 57.3 mW; it is signed off by its own sign-off run and is not yet part
+of a release.
 
 ![Routed layout](runs/layout.png)
 
@@ -31,38 +35,74 @@ their IR drop by under 0.01 mV, because the bench's workload, which gives the
 activity, now ends with a full stream of sub-acknowledgments. Setup is at SS (0.63 V, 100 C) and hold at FF, both with
 extracted parasitics and 5% OCV. Figures that involve the macros rest on
 their typical-only views and on the specification's macro power, so they are
-estimates.
+estimates. C0's column comes from its own sign-off run on commit 6c52d25 and
+the project's checks of that layout (`runs/release_1.5.rst`,
+`runs/c0_layout.rst`), not from a `make signoff` run, which release 1.5
+still needs.
 
-| target | limit | A0 (run 14) | B0 (run 14) | 1.0 GHz grade (run 14) | B1 (run 14) | grade B1 (run 14) |
-| --- | --- | --- | --- | --- | --- | --- |
-| verdict of the sign-off command | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 | PASS, 29 checks (frozen with its listed exception, see below); release run PASS, 30 | PASS, 29 checks; release run PASS, 30 | PASS, 30 checks (frozen against B0 with its listed exception); release run PASS, 31 | PASS, 30 checks (frozen against the grade with its listed exception); release run PASS, 31 |
-| setup, func, SS | 900 MHz (1.111 ns) | +42.3 ps | +42.4 ps | +26.8 ps at 1.0 GHz (1.000 ns) | +42.4 ps | +26.4 ps at 1.0 GHz (1.000 ns) |
-| hold, FF, func and shift | 0 | +2.9 ps | +2.9 ps | +8.5 ps | +2.9 ps | +8.5 ps |
-| setup, shift (100 MHz), SS | 0 | +769.3 ps | +769.3 ps | +862.6 ps | +769.3 ps | +862.6 ps |
-| static IR drop, each rail | 3% | 1.07% VDD, 1.14% VSS (8.0 mV) | 1.07% VDD, 1.14% VSS (8.0 mV) | 1.19% VDD, 1.28% VSS (9.0 mV), macros at 2.23 and 3.34 mW | 1.07% VDD, 1.14% VSS (8.0 mV) | 1.19% VDD, 1.28% VSS (9.0 mV), as the grade |
-| power, typical corner, workload | none set | 57.3 mW, 42.1 mW of it the macros | 57.3 mW, 42.1 mW of it the macros | 64.9 mW at 1.0 GHz, 46.9 mW of it the macros | 57.3 mW, 42.1 mW of it the macros | 64.8 mW at 1.0 GHz, 46.9 mW of it the macros |
-| placed cells | about 50,000 (estimate), 100,000 at most | 49,697, of them 3,295 hold cells | 49,697, no cell added, removed, resized or moved | 49,968 | 49,697, no cell added, removed, resized or moved against B0 | 49,968, no cell added, removed, resized or moved against the grade |
-| SLVT share | 28% of cells | 2.8% | 2.8% | 8.9% | 2.8% | 8.9% |
-| utilization of the L-shaped core | 53% at synthesis | 53.3% at synthesis, 59.2% routed | the same | 53.4% at synthesis, 59.7% routed | the same | the same as the grade |
-| die | at most 39,383 um2 | 39,382 um2 (198.45 um square) | the same outline | 39,382 um2, A0's outline, held by the grade's locked die goal | the same outline | the grade's outline |
-| spare cells | 2 to 3% of instances, within about 15 um | 1,316 in 94 clusters, 2.65%, every free row within 13.5 um | 16 taken by the epoch change, 11 by the sticky bit (at most 30 each) | 1,176 in 84 clusters, 2.35%, every free row within 14.3 um | none taken by the allocator change (0 of 30); B0's 27 stay used | none taken by the allocator change (0 of 30) |
-| abstract and timing-model pins against A0 | the grade takes A0's place | the reference | the same abstract | equal by the drop-in check: 756 pins, 14 blockage shapes, supply pins, pins of 6 of 6 models | the same abstract | equal by the drop-in check, as the grade |
-| M1 and the layers below it | identical in A0 and B0 |  | identical by the layer comparison; the frozen check passes with 58 nets excepted, whose only M1 difference is V1 vias | does not apply: a layout of its own | identical to A0 by the layer comparison; the frozen check against B0 passes with 19 nets excepted | identical to the grade by the layer comparison; the frozen check against the grade passes with 19 nets excepted |
-| clock insertion delay, all sinks, SS | 400 ps | 286 to 329 ps | the same tree | 357 to 394 ps | the same tree | the grade's tree |
-| clock skew, all sinks with the macros | 55 ps at each corner | 43 ps at SS, 31 ps at TT, 28 ps at FF | the same tree | 36 ps at SS, 28 ps at TT, 24 ps at FF | the same tree | the grade's tree |
-| clock-tree slew, every pin, corner and mode | 60 ps | 53.4 ps at SS | the same tree | 55.0 ps at SS | the same tree | the grade's tree |
-| port registers from the mean arrival | 5% of the period | 17.6 ps | 17.5 ps | 15.3 ps | 17.5 ps | 15.3 ps |
-| DRC and router | no marker beyond a stock block's | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| scan | 16 chains shift on the final netlist | all 16 | all 16 | all 16 | all 16 | all 16 |
-| control outputs after reset | none unknown | none, on the RTL and the final netlist | none, on the B0 RTL and netlist | none, on the grade's RTL and netlist | none, on the B1 RTL and netlist | none, on the B1 RTL and the grade B1 netlist |
-| equivalence with the RTL | proved | proved | proved, in the sign-off and by the project's two-step proof | proved | proved, in the sign-off against B0's synthesis with the same pin moves, and by the project's two-step proof | proved, in the sign-off against the grade's synthesis with the same pin moves, and by the project's two-step proof |
-| hit and completion latency | 12 and 6 cycles | 9 and 5 cycles | 9 and 5 cycles | 9 and 5 cycles at 1.000 ns | 9 and 5 cycles | 9 and 5 cycles at 1.000 ns |
-| throughput | 1,000 headers and acknowledgments per 1,000 cycles | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches |
-| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| bench regression | every run passes | random and phase, seeds 1 to 50, the 12 listed runs and the late-acknowledgment run, at 1.111 and 1.000 ns: 226 of 226, and the listed miss failing as listed at both periods | the same on the B0 RTL: 226 of 226, listed miss as listed | the same on the grade's RTL: 226 of 226, listed miss as listed | random and phase, seeds 1 to 50, the 12 listed runs, the late-acknowledgment run and the three late runs under loss, at 1.111 and 1.000 ns on the B1 RTL: 232 of 232 | the same B1 RTL at 1.000 ns (in the B1 column) |
-| planted faults of the acknowledgment match | each caught | 3 of 3 | none entered | 3 of 3 | 3 of 3, and the restored allocator caught by the late run under loss | 3 of 3, and the restored allocator caught by the late run under loss |
-| late sub-acknowledgment bound | 580 us (A0, B0), 520 us (grade) | held while every acknowledgment returns (copies dropped at 580.0 and 579.1 us, alias at 582.5 us); fails with losses, see Status | the same | held while every acknowledgment returns (520.0 and 519.2 us, alias at 524.3 us); fails with losses | held with losses: copies dropped at 580.0 and 579.1 us, alias at 582.5 us, every lap at least 1,024 cycles with 1 in 10,000, 1 in 1,500 lost and 297 entries held live | held with losses: 520.0 and 519.2 us, alias at 524.3 us, every lap at least 1,024 cycles |
+| target | limit | A0 (run 14) | B0 (run 14) | B1 (run 14) | C0 (C0 sign-off) |
+| --- | --- | --- | --- | --- | --- |
+| verdict of the sign-off command | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 | PASS, 29 checks (frozen with its listed exception, see below); release run PASS, 30 | PASS, 30 checks (frozen against B0 with its listed exception); release run PASS, 31 | PASS, 29 checks (no frozen start: a layout of its own), the power goal met; no release run yet |
+| setup, func, SS | 900 MHz (1.111 ns) | +42.3 ps | +42.4 ps | +42.4 ps | +27.3 ps |
+| hold, FF, func and shift | 0 | +2.9 ps | +2.9 ps | +2.9 ps | +5.9 ps |
+| setup, shift (100 MHz), SS | 0 | +769.3 ps | +769.3 ps | +769.3 ps | +861.4 ps |
+| static IR drop, each rail | 3% | 1.07% VDD, 1.14% VSS (8.0 mV) | 1.07% VDD, 1.14% VSS (8.0 mV) | 1.07% VDD, 1.14% VSS (8.0 mV) | 1.04% VDD, 1.13% VSS (7.9 mV) |
+| power, typical corner, workload | none set; at most 55.5 mW for C0 | 57.3 mW, 42.1 mW of it the macros | 57.3 mW, 42.1 mW of it the macros | 57.3 mW, 42.1 mW of it the macros | 52.7 mW, 42.1 mW of it the macros |
+| placed cells | about 50,000 (estimate), 100,000 at most | 49,697, of them 3,295 hold cells | 49,697, no cell added, removed, resized or moved | 49,697, no cell added, removed, resized or moved against B0 | 49,397, of them 4,058 hold cells |
+| SLVT share | 28% of cells | 2.8% | 2.8% | 2.8% | 1.4% |
+| utilization of the L-shaped core | 53% at synthesis | 53.3% at synthesis, 59.2% routed | the same | the same | 53.0% at synthesis, 58.9% routed |
+| die | at most 39,383 um2 | 39,382 um2 (198.45 um square) | the same outline | the same outline | 39,382 um2, A0's outline |
+| spare cells | 2 to 3% of instances, within about 15 um | 1,316 in 94 clusters, 2.65%, every free row within 13.5 um | 16 taken by the epoch change, 11 by the sticky bit (at most 30 each) | none taken by the allocator change (0 of 30); B0's 27 stay used | 1,176 in 84 clusters, 2.38%, every free row within 14.4 um, none used |
+| abstract and timing-model pins against A0 | the grade takes A0's place | the reference | the same abstract | the same abstract | equal by the drop-in check: 756 pins, 14 blockage shapes, supply pins, pins of 6 of 6 models |
+| M1 and the layers below it | identical in A0 and B0 |  | identical by the layer comparison; the frozen check passes with 58 nets excepted, whose only M1 difference is V1 vias | identical to A0 by the layer comparison; the frozen check against B0 passes with 19 nets excepted | does not apply: a layout of its own |
+| clock insertion delay, all sinks, SS | 400 ps | 286 to 329 ps | the same tree | the same tree | 342 to 391 ps |
+| clock skew, all sinks with the macros | 55 ps at each corner | 43 ps at SS, 31 ps at TT, 28 ps at FF | the same tree | the same tree | 48 ps at SS, 42 ps at TT, 39 ps at FF |
+| clock-tree slew, every pin, corner and mode | 60 ps | 53.4 ps at SS | the same tree | the same tree | 56.6 ps at SS |
+| port registers from the mean arrival | 5% of the period | 17.6 ps | 17.5 ps | 17.5 ps | 21.5 ps |
+| DRC and router | no marker beyond a stock block's | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| scan | 16 chains shift on the final netlist | all 16 | all 16 | all 16 | all 16 |
+| control outputs after reset | none unknown | none, on the RTL and the final netlist | none, on the B0 RTL and netlist | none, on the B1 RTL and netlist | none, on the C0 RTL and netlist |
+| equivalence with the RTL | proved | proved | proved, in the sign-off and by the project's two-step proof | proved, in the sign-off against B0's synthesis with the same pin moves, and by the project's two-step proof | proved, in the sign-off against the fresh synthesis of the C0 RTL; each changed unit proved equal to B1's by the unit proofs |
+| hit and completion latency | 12 and 6 cycles | 9 and 5 cycles | 9 and 5 cycles | 9 and 5 cycles | 9 and 5 cycles |
+| throughput | 1,000 headers and acknowledgments per 1,000 cycles | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches | 100% of lines, 99.6% of branches |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| bench regression | every run passes | random and phase, seeds 1 to 50, the 12 listed runs and the late-acknowledgment run, at 1.111 and 1.000 ns: 226 of 226, and the listed miss failing as listed at both periods | the same on the B0 RTL: 226 of 226, listed miss as listed | random and phase, seeds 1 to 50, the 12 listed runs, the late-acknowledgment run and the three late runs under loss, at 1.111 and 1.000 ns on the B1 RTL: 232 of 232 | B1's runs on the C0 RTL at 1.111 and 1.000 ns: 232 of 232 |
+| planted faults of the acknowledgment match | each caught | 3 of 3 | none entered | 3 of 3, and the restored allocator caught by the late run under loss | 3 of 3, the restored allocator caught by the late run under loss, and a gate that drops a load case caught by the unit proof |
+| late sub-acknowledgment bound | 580 us (A0, B0), 520 us (grade) | held while every acknowledgment returns (copies dropped at 580.0 and 579.1 us, alias at 582.5 us); fails with losses, see Status | the same | held with losses: copies dropped at 580.0 and 579.1 us, alias at 582.5 us, every lap at least 1,024 cycles with 1 in 10,000, 1 in 1,500 lost and 297 entries held live | held with losses, as B1 |
+
+The 1.0 GHz grade and grade B1:
+
+| target | limit | 1.0 GHz grade (run 14) | grade B1 (run 14) |
+| --- | --- | --- | --- |
+| verdict of the sign-off command | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 | PASS, 30 checks (frozen against the grade with its listed exception); release run PASS, 31 |
+| setup, func, SS | 900 MHz (1.111 ns) | +26.8 ps at 1.0 GHz (1.000 ns) | +26.4 ps at 1.0 GHz (1.000 ns) |
+| hold, FF, func and shift | 0 | +8.5 ps | +8.5 ps |
+| setup, shift (100 MHz), SS | 0 | +862.6 ps | +862.6 ps |
+| static IR drop, each rail | 3% | 1.19% VDD, 1.28% VSS (9.0 mV), macros at 2.23 and 3.34 mW | 1.19% VDD, 1.28% VSS (9.0 mV), as the grade |
+| power, typical corner, workload | none set | 64.9 mW at 1.0 GHz, 46.9 mW of it the macros | 64.8 mW at 1.0 GHz, 46.9 mW of it the macros |
+| placed cells | about 50,000 (estimate), 100,000 at most | 49,968 | 49,968, no cell added, removed, resized or moved against the grade |
+| SLVT share | 28% of cells | 8.9% | 8.9% |
+| utilization of the L-shaped core | 53% at synthesis | 53.4% at synthesis, 59.7% routed | the same as the grade |
+| die | at most 39,383 um2 | 39,382 um2, A0's outline, held by the grade's locked die goal | the grade's outline |
+| spare cells | 2 to 3% of instances, within about 15 um | 1,176 in 84 clusters, 2.35%, every free row within 14.3 um | none taken by the allocator change (0 of 30) |
+| abstract and timing-model pins against A0 | the grade takes A0's place | equal by the drop-in check: 756 pins, 14 blockage shapes, supply pins, pins of 6 of 6 models | equal by the drop-in check, as the grade |
+| M1 and the layers below it | identical in A0 and B0 | does not apply: a layout of its own | identical to the grade by the layer comparison; the frozen check against the grade passes with 19 nets excepted |
+| clock insertion delay, all sinks, SS | 400 ps | 357 to 394 ps | the grade's tree |
+| clock skew, all sinks with the macros | 55 ps at each corner | 36 ps at SS, 28 ps at TT, 24 ps at FF | the grade's tree |
+| clock-tree slew, every pin, corner and mode | 60 ps | 55.0 ps at SS | the grade's tree |
+| port registers from the mean arrival | 5% of the period | 15.3 ps | 15.3 ps |
+| DRC and router | no marker beyond a stock block's | 0 and 0 | 0 and 0 |
+| scan | 16 chains shift on the final netlist | all 16 | all 16 |
+| control outputs after reset | none unknown | none, on the grade's RTL and netlist | none, on the B1 RTL and the grade B1 netlist |
+| equivalence with the RTL | proved | proved | proved, in the sign-off against the grade's synthesis with the same pin moves, and by the project's two-step proof |
+| hit and completion latency | 12 and 6 cycles | 9 and 5 cycles at 1.000 ns | 9 and 5 cycles at 1.000 ns |
+| throughput | 1,000 headers and acknowledgments per 1,000 cycles | 1,000 and 1,000 | 1,000 and 1,000 |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| bench regression | every run passes | the same on the grade's RTL: 226 of 226, listed miss as listed | the same B1 RTL at 1.000 ns (in the B1 column) |
+| planted faults of the acknowledgment match | each caught | 3 of 3 | 3 of 3, and the restored allocator caught by the late run under loss |
+| late sub-acknowledgment bound | 580 us (A0, B0), 520 us (grade) | held while every acknowledgment returns (520.0 and 519.2 us, alias at 524.3 us); fails with losses | held with losses: 520.0 and 519.2 us, alias at 524.3 us, every lap at least 1,024 cycles |
 
 ## Status
 
@@ -128,6 +168,21 @@ and against the RTL (`make b1-equiv`, `make 1g-b1-equiv`,
 `make b1-reference-equiv`); the command's RTL check compares each final
 netlist with the RTL as well.
 
+Stepping C0 (`signoff/yelm_rpe_c0.toml`, on its locked limits: A0's with
+`power_mw` at most 55.5) is the B1 RTL with the clock gates of `c0/`, built
+by `make c0-rtl` and laid out anew by `make gds-c0` in A0's outline with its
+own settings (`flow/settings_c0.tcl`). A breakdown of B1's power from the
+sign-off's own activity chose the levers: 3,309 flops that B1 clocks in every
+cycle although their bits change a few at a time, gated in 141 groups, each
+gate with `scan_en` as its test enable (`runs/c0_power_plan.rst`). C0's own
+sign-off gave `SIGNOFF PASS yelm_rpe_c0: 29 passed` with 52.74 mW, 4.52 mW below B1: the gated
+flops gave 3.35 mW, the clock tree 1.12 mW (`runs/c0_layout.rst`). Each
+changed unit is proven equal to B1's, cycle by cycle at its outputs with its
+registers matched (`make c0-proofs`, `runs/c0_proofs.rst`), C0 passes the
+drop-in check against A0, and `doc/integration.rst` (Taking C0 in B1's place)
+gives what a chip changes: the supply budget and a clock balance 52 ps later
+at SS.
+
 Open, and not judged by any check, stated plainly:
 
 - DR-30 stays open on A0, B0 and the grade, which are released byte for
@@ -161,6 +216,18 @@ Open, and not judged by any check, stated plainly:
 - Hold is met with +2.9 ps at FF on A0, B0 and B1, because the ECO stage
   repairs only where its extraction shows a miss; the grade and grade B1 have
   +8.5 ps.
+- Release 1.5 is not cut: `make signoff` on a clean checkout with the six
+  configurations and the release runs of the command have not run on C0,
+  and the README names no release 1.5 commit.
+- C0 has 4,058 hold cells against A0's 3,295: 1,770 at macro inputs, which
+  no clock plan clocks early, and 340 on paths that end at the new gates;
+  the scan chains were not reordered by clock leaf.
+- C0's clock tree is 342 to 391 ps at SS against the 400 ps target, with
+  48 ps of skew against 55, and its worst clock slew is 56.6 ps against 60.
+  Its setup at SS is +27.3 ps, against B1's +42.4.
+- C0's unit proofs hold `scan_en` low and model each clock gate as a load
+  enable of flops on `clk`, which the sign-off's timing of the enables makes
+  exact; the shift mode is covered by the scan shift check alone.
 
 ## 1.0 GHz grade
 
@@ -214,13 +281,15 @@ needs and is not part of the repository.
 | `doc/` | the specification (`plan.rst`), the interface manual (`interface.rst`), the integration notes (`integration.rst`) and the design review table |
 | `rtl/`, `macros/` | the A0 RTL, one module per file, and the project's own models of the six macro types |
 | `eco/` | the B0 and B1 RTL as patches to `rtl/`, the two B0 respin scripts, and the B1 and grade B1 respin scripts with their pin tables |
+| `c0/` | the C0 RTL as patches to the B1 RTL, one for each unit that gains clock gates |
+| `formal/` | the unit proofs of C0 against B1 |
 | `rtl_1g/` | the 1.0 GHz grade's own patches to the B0 RTL (none at its freeze) |
-| `tb/` | the self-checking testbench; `design.json`, `design_b0.json`, `design_1g.json`, `design_b1.json` and `design_1g_b1.json` list its runs |
+| `tb/` | the self-checking testbench; `design.json`, `design_b0.json`, `design_1g.json`, `design_b1.json`, `design_1g_b1.json` and `design_c0.json` list its runs |
 | `model/` | the Python reference model, with both steppings, and the two Murphi protocol models |
 | `constraints/` | the SDC for the func and shift modes, of A0 and B0 and of the 1.0 GHz grade |
 | `flow/`, `scripts/` | the layout scripts (floorplan, grid, placement, scan, spares, clock tree, routing, ECO, hand-off views) and the project's own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | the sign-off configurations of A0, B0, B1, the 1.0 GHz grade and grade B1, the digests of releases 1.1, 1.2 and 1.4 and the locked limits (of the 900 MHz block and of the 1.0 GHz grade) |
+| `signoff/` | the sign-off configurations of A0, B0, B1, C0, the 1.0 GHz grade and grade B1, the digests of releases 1.1, 1.2 and 1.4 and of C0 for release 1.5, and the locked limits (of the 900 MHz block, of C0 and of the 1.0 GHz grade) |
 | `tests/` | the bad cases of the project's checks and the planted faults of the sign-off configurations |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -232,7 +301,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the landing checks: reference model, sign-off of lock, design, bench, coverage and mutants, the flow through placement, equivalence of the placed netlist, early sign-off and the floorplan check of A0 and the grade, the B1 listed bench runs at both periods, the C0 listed bench runs at 1.111 ns and the many-seed regression; it routes nothing, so the respins, their proofs and every full sign-off run are left to `make signoff` |
+| `bash .ci/run` | the landing checks: reference model, sign-off of lock, design, bench, coverage and mutants, the flow through placement, equivalence of the placed netlist, early sign-off and the floorplan check of A0, the grade and C0, the B1 listed bench runs at both periods, the C0 listed bench runs at 1.111 ns and the many-seed regression; it routes nothing, so the respins, their proofs and every full sign-off run are left to `make signoff` |
 | `make sim`, `make sim-b0`, `make sim-b1`, `make sim-b1-1g`, `make sim-c0`, `make sim-c0-1g` | every testbench run in Verilator, on the A0, B0, B1 and C0 RTL (B1 and C0 also at 1.000 ns) |
 | `make regress` | random and phase runs over 50 seeds, every listed run and the late-acknowledgment run, on the A0, B0, grade, B1 and C0 RTLs at 1.111 and 1.000 ns, the B1 and C0 late runs under loss, the listed misses, and each run's cycles against its watchdog |
 | `make late-acks`, `make late-acks-1g`, `make late-acks-b1`, `make late-acks-1g-b1`, `make late-acks-c0` | the late-acknowledgment run alone, on the A0 and the grade's RTL at 1.000 ns, and under loss on the B1 RTL at 1.111 and 1.000 ns and on the C0 RTL at 1.111 ns |
@@ -242,6 +311,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make gds-1g` | the 1.0 GHz grade's flow to a routed, filled GDS in `build/1g/` |
 | `make b1-layout`, `make 1g-b1-layout` | the allocator respin on the routed B0 and grade databases, and the B1 and grade B1 GDS |
 | `make b1-equiv`, `make 1g-b1-equiv`, `make b1-reference-equiv` | the project's proofs of both respins against the B1 RTL, and of the sign-off's reference netlists |
-| `make handoff` | GDS, abstract LEF, timing models, netlist, SPEF, stand-alone SDC, spare-cell map and a manifest of A0, B0, B1, the grade and grade B1, with the drop-in check of both grade layouts against A0 |
-| `make dropin-check`, `make spare-map` | the drop-in check of the grade against A0, and the spare-cell map of each layout |
-| `make signoff` | every result of A0, B0, B1, the grade and grade B1 rebuilt from a clean checkout, then the sign-off command on the five configurations (two side by side), the project's own checks, the hand-off with the drop-in checks, the rebuild check against releases 1.2 and 1.4 and the regression |
+| `make c0-rtl`, `make gds-c0` | the C0 RTL from the B1 RTL and `c0/`, and C0's flow to a routed, filled GDS in `build/c0/` |
+| `make c0-proofs`, `make c0-proofs-bad` | the unit proofs of C0 against B1, and their planted cases |
+| `make power-estimate-c0 STAGE=5_cts C0_ACTIVITY=FILE` | the flow's power estimate of a C0 stage database on a workload activity file of the sign-off's form |
+| `make handoff` | GDS, abstract LEF, timing models, netlist, SPEF, stand-alone SDC, spare-cell map and a manifest of A0, B0, B1, the grade, grade B1 and C0, with the drop-in check of both grade layouts and C0 against A0 |
+| `make dropin-check`, `make dropin-check-c0`, `make spare-map` | the drop-in check of the grade and of C0 against A0, and the spare-cell map of each layout |
+| `make signoff` | every result of A0, B0, B1, C0, the grade and grade B1 rebuilt from a clean checkout, then the sign-off command on the six configurations (two side by side), the project's own checks with C0's unit proofs, the hand-off with the drop-in checks, the rebuild check against releases 1.2, 1.4 and 1.5 and the regression |
