@@ -160,6 +160,39 @@ whose sources are the same straps as B1's:
 The macro views, the crossings, the allowances, the modes and the inserted
 scan ports are B1's.
 
+Rebuild check
+-------------
+
+``make check-rebuild`` on a clean clone of commit 716b4f7, with an empty
+build folder, rebuilt every released layout and C0 and took 11 min 42 s:
+
+::
+
+   PASS release digest: all 9 files match signoff/release_1.2.sha256
+   PASS release digest: all 7 files match signoff/release_1.4.sha256
+   PASS release digest: all 3 files match signoff/release_1.5.sha256
+
+So the flow files that C0 changed and that A0 and the grade also read
+(``mk/flow.mk`` and ``flow/clock_tree.tcl``) leave the five released layouts
+as they were, and C0's layout builds again to the same netlists and DEF.
+
+On the same clone, the later steps of ``make signoff`` that involve C0 were
+then run one by one, in 24 min 57 s, and each exited 0:
+
+::
+
+   signoff-checks-c0: all passed        (routed layout, clock tree, scan shift, four-state, unit proofs)
+   c0-proofs: all 6 units PASS
+   c0-proofs-bad: all 9 planted cases fail as they must
+   PASS dropin: abstract equal to A0's (756 pins, 14 obstruction shapes), timing model pins equal in 6 of 6 models   (grade, grade B1 and C0)
+   handoff-bad: every fault was found in the folders of A0, B1, the grade and grade B1
+   dropin-check-bad: every fault was found
+   spare-map-bad: every fault was found
+   FAIL C0 final DEF: differs from the release                (check-rebuild-bad, as it must)
+
+The hand-off's bad cases do not yet touch C0's folder. The sign-off command
+itself did not run on that clone; it ran on the working build (above).
+
 What remains for the release
 ----------------------------
 
