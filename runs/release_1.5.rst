@@ -203,3 +203,14 @@ What remains for the release
   netlist, final netlist and final DEF as the working build made them.
 - ``signoff run --release`` on the six configurations.
 - The README then names release 1.5 and its commit.
+
+Landing checks
+--------------
+
+``.ci/run`` on a clean clone of commit 5c23df4 with HOME unset, alone on the
+machine: 21 passed, 0 failed, 1,290 s of steps (21 min 29 s of wall time),
+over the 20 minute aim. The C0 steps took 256 s (flow through placement 43 s,
+equivalence 28 s, early sign-off 126 s, floorplan check 7 s, listed bench
+runs 52 s), and the regression of 1,148 runs, C0's 232 among them, took
+370 s at 12 jobs. The checks route nothing and leave C0's layout, sign-off,
+proofs and hand-off to ``make signoff``.
