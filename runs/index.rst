@@ -447,3 +447,26 @@ counts global-route edges over the adjusted capacity.
      - 0
      - 0
      - 17,067 at synthesis
+   * - sign-off run 15 (``make signoff``, clean checkout of b69f933,
+       release 1.5), six configurations
+     - ``release_1.5.rst``
+     - GDS, full sign-off, PASS: A0 29, B0 29, grade 29, B1 30, grade B1 30,
+       C0 29 checks; every project check, C0's unit proofs, the hand-off, the
+       rebuild check of releases 1.2, 1.4 and 1.5 and the regression passed;
+       figures equal to run 14's and to C0's sign-off
+     - 0 (as run 14 and C0's sign-off)
+     - 0
+     - as run 14 and C0's sign-off
+     - as run 14 and C0's sign-off
+     - 0
+     - as run 14 and C0's sign-off
+   * - release runs of b69f933 (release 1.5), six configurations
+     - ``release_1.5.rst``
+     - release bars: A0 PASS (30), B0 PASS (30), grade PASS (30), B1 PASS (31),
+       grade B1 PASS (31), C0 PASS (30)
+     - as run 15
+     - 0
+     - as run 15
+     - as run 15
+     - 0
+     - as run 15

@@ -15,34 +15,33 @@ the routed B0 and grade layouts that correct the replica table's allocator,
 so that the bound on a late sub-acknowledgment holds whatever is live.
 Stepping C0 is a new layout of the 900 MHz block with B1's function that
 clock-gates the flop banks B1 clocks without need, and draws 52.7 mW against
-B1's 57.3 mW; it is signed off by its own sign-off run and is not yet part
-of a release.
+B1's 57.3 mW. Release 1.5 holds all six layouts.
 
 ![Routed layout](runs/layout.png)
 
 ## Targets and results
 
-The figures below come from sign-off run 14, `make signoff` on a clean
-checkout of the release 1.4 commit 7e15457, and from the project's own checks
-that the same command ran on those layouts (`runs/release_1.4.rst`). The B0
+The figures below come from sign-off run 15, `make signoff` on a clean
+checkout of the release 1.5 commit b69f933, and from the project's own checks
+that the same command ran on those layouts (`runs/release_1.5.rst`). The B0
 layout is built in the same run from the A0 database (`runs/b0_respin.rst`),
 the grade's layout by its own flow (`runs/grade_first_pass.rst`), and B1 and
-grade B1 from the B0 and grade databases (`runs/b1_respin.rst`); where the
+grade B1 from the B0 and grade databases (`runs/b1_respin.rst`), and C0 by
+its own flow (`runs/c0_layout.rst`); where the
 grade's limit differs from A0's it is given in its column. The netlists and
-DEF of A0, B0 and the grade equal those of release 1.2 byte for byte, and
-their timing and cells equal run 11's. Their power rose by about 0.1 mW and
-their IR drop by under 0.01 mV, because the bench's workload, which gives the
-activity, now ends with a full stream of sub-acknowledgments. Setup is at SS (0.63 V, 100 C) and hold at FF, both with
-extracted parasitics and 5% OCV. Figures that involve the macros rest on
+DEF of A0, B0 and the grade equal those of release 1.2 byte for byte, those
+of B1 and grade B1 equal release 1.4's, and run 15 recorded the same figures
+as run 14 for all five. Setup is at SS (0.63 V, 100 C) and hold at FF, both
+with extracted parasitics and 5% OCV. Figures that involve the macros rest on
 their typical-only views and on the specification's macro power, so they are
-estimates. C0's column comes from its own sign-off run on commit 6c52d25 and
-the project's checks of that layout (`runs/release_1.5.rst`,
-`runs/c0_layout.rst`), not from a `make signoff` run, which release 1.5
-still needs.
+estimates. C0's layout in run 15 equals that of its first sign-off run on
+commit 6c52d25 byte for byte, with the same recorded figures, and the clock
+and hold-cell figures of its column come from the project's checks of that
+layout (`runs/c0_layout.rst`).
 
-| target | limit | A0 (run 14) | B0 (run 14) | B1 (run 14) | C0 (C0 sign-off) |
+| target | limit | A0 (run 15) | B0 (run 15) | B1 (run 15) | C0 (run 15) |
 | --- | --- | --- | --- | --- | --- |
-| verdict of the sign-off command | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 | PASS, 29 checks (frozen with its listed exception, see below); release run PASS, 30 | PASS, 30 checks (frozen against B0 with its listed exception); release run PASS, 31 | PASS, 29 checks (no frozen start: a layout of its own), the power goal met; no release run yet |
+| verdict of the sign-off command | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 | PASS, 29 checks (frozen with its listed exception, see below); release run PASS, 30 | PASS, 30 checks (frozen against B0 with its listed exception); release run PASS, 31 | PASS, 29 checks (no frozen start: a layout of its own), the power goal met; release run PASS, 30 |
 | setup, func, SS | 900 MHz (1.111 ns) | +42.3 ps | +42.4 ps | +42.4 ps | +27.3 ps |
 | hold, FF, func and shift | 0 | +2.9 ps | +2.9 ps | +2.9 ps | +5.9 ps |
 | setup, shift (100 MHz), SS | 0 | +769.3 ps | +769.3 ps | +769.3 ps | +861.4 ps |
@@ -73,7 +72,7 @@ still needs.
 
 The 1.0 GHz grade and grade B1:
 
-| target | limit | 1.0 GHz grade (run 14) | grade B1 (run 14) |
+| target | limit | 1.0 GHz grade (run 15) | grade B1 (run 15) |
 | --- | --- | --- | --- |
 | verdict of the sign-off command | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 | PASS, 30 checks (frozen against the grade with its listed exception); release run PASS, 31 |
 | setup, func, SS | 900 MHz (1.111 ns) | +26.8 ps at 1.0 GHz (1.000 ns) | +26.4 ps at 1.0 GHz (1.000 ns) |
@@ -106,24 +105,27 @@ The 1.0 GHz grade and grade B1:
 
 ## Status
 
-Release 1.4 is commit 7e15457. The steppings A0, B0 and B1, the 1.0 GHz
-grade and grade B1 are signed off at the requirements' targets: in sign-off
-run 14, `make signoff` on a clean checkout of 7e15457, the command gave
-`SIGNOFF PASS yelm_rpe: 29 passed`, `SIGNOFF PASS yelm_rpe_b0: 29 passed`,
-`SIGNOFF PASS yelm_rpe_1g: 29 passed`, `SIGNOFF PASS yelm_rpe_b1: 30 passed`
-and `SIGNOFF PASS yelm_rpe_1g_b1: 30 passed`, the project's own checks of
-all five passed on the same layouts, the rebuild check found A0, B0 and the
-grade equal to release 1.2 and B1 and grade B1 to release 1.4, and the
-many-seed regression passed 910 runs with its 6 listed misses failing as
-listed. The release runs of the command on the five configurations of
-7e15457, on run 14's layouts, gave `SIGNOFF PASS yelm_rpe: 30 passed`,
+Release 1.5 is commit b69f933. The steppings A0, B0, B1 and C0, the 1.0
+GHz grade and grade B1 are signed off at the requirements' targets, C0 also
+at its power goal: in sign-off run 15, `make signoff` on a clean checkout of
+b69f933, the command gave `SIGNOFF PASS yelm_rpe: 29 passed`, `SIGNOFF PASS
+yelm_rpe_b0: 29 passed`, `SIGNOFF PASS yelm_rpe_1g: 29 passed`, `SIGNOFF PASS
+yelm_rpe_b1: 30 passed`, `SIGNOFF PASS yelm_rpe_1g_b1: 30 passed` and
+`SIGNOFF PASS yelm_rpe_c0: 29 passed`, the project's own checks of all six
+and C0's unit proofs passed on the same layouts, the rebuild check found A0,
+B0 and the grade equal to release 1.2, B1 and grade B1 to release 1.4 and C0
+to the digests of release 1.5, and the many-seed regression passed 1,142
+runs with its 6 listed misses failing as listed. The release runs of the
+command on the six configurations of b69f933, on run 15's layouts, gave
+`SIGNOFF PASS yelm_rpe: 30 passed`,
 `SIGNOFF PASS yelm_rpe_b0: 30 passed`, `SIGNOFF PASS yelm_rpe_1g: 30
-passed`, `SIGNOFF PASS yelm_rpe_b1: 31 passed` and `SIGNOFF PASS
-yelm_rpe_1g_b1: 31 passed` (`runs/release_1.4.rst`, with the wall time of
-each step and the earlier runs 12 and 13, which made no release). The block
-is one flat level, so flat timing across a hierarchy does not arise.
+passed`, `SIGNOFF PASS yelm_rpe_b1: 31 passed`, `SIGNOFF PASS
+yelm_rpe_1g_b1: 31 passed` and `SIGNOFF PASS yelm_rpe_c0: 30 passed` (`runs/release_1.5.rst`, with the wall time of each step).
+The block is one flat level, so flat timing across a hierarchy does not
+arise.
 
-Release 1.4 adds stepping B1 and grade B1. They correct the allocator fault
+Release 1.4 (commit 7e15457, `runs/release_1.4.rst`) added stepping B1 and
+grade B1. They correct the allocator fault
 DR-30 (`doc/design_review.rst`) as metal-only respins of the routed B0 and
 grade layouts: the head offers only itself and passes a live head in a cycle
 of its own, so a lap takes at least 1,024 cycles whatever is live, and each
@@ -174,7 +176,7 @@ by `make c0-rtl` and laid out anew by `make gds-c0` in A0's outline with its
 own settings (`flow/settings_c0.tcl`). A breakdown of B1's power from the
 sign-off's own activity chose the levers: 3,309 flops that B1 clocks in every
 cycle although their bits change a few at a time, gated in 141 groups, each
-gate with `scan_en` as its test enable (`runs/c0_power_plan.rst`). C0's own
+gate with `scan_en` as its test enable (`runs/c0_power_plan.rst`). C0's
 sign-off gave `SIGNOFF PASS yelm_rpe_c0: 29 passed` with 52.74 mW, 4.52 mW below B1: the gated
 flops gave 3.35 mW, the clock tree 1.12 mW (`runs/c0_layout.rst`). Each
 changed unit is proven equal to B1's, cycle by cycle at its outputs with its
@@ -216,9 +218,8 @@ Open, and not judged by any check, stated plainly:
 - Hold is met with +2.9 ps at FF on A0, B0 and B1, because the ECO stage
   repairs only where its extraction shows a miss; the grade and grade B1 have
   +8.5 ps.
-- Release 1.5 is not cut: `make signoff` on a clean checkout with the six
-  configurations and the release runs of the command have not run on C0,
-  and the README names no release 1.5 commit.
+- The hand-off's bad cases (`make handoff-bad`) are planted in the folders
+  of A0, B1, the grade and grade B1, and none in C0's.
 - C0 has 4,058 hold cells against A0's 3,295: 1,770 at macro inputs, which
   no clock plan clocks early, and 340 on paths that end at the new gates;
   the scan chains were not reordered by clock leaf.
@@ -262,12 +263,13 @@ delay, power, the timing models, and the 520 us bound. Every hand-off folder
 holds the layout's spare-cell map (`spare_map.json`, `make spare-map`), from
 which the grade's next metal-only change starts.
 
-Release 1.3 was commit dc30aa9 (`runs/release_1.3.rst`), release 1.2 was
-commit bf94af6 (`runs/release_1.2.rst`), release 1.1 was
-commit 1496856 (`runs/release_1.1.rst`) and release 1.0 was commit d9e6825
-(`runs/release_1.0.rst`). Release 1.1 fixed three findings of
-release 1.0 (`doc/design_review.rst`, DR-20 to DR-22), all faults of the
-testbench, not of the RTL.
+Release 1.4 was commit 7e15457 (`runs/release_1.4.rst`), release 1.3 was
+commit dc30aa9 (`runs/release_1.3.rst`), release 1.2 was commit bf94af6
+(`runs/release_1.2.rst`), release 1.1 was commit 1496856
+(`runs/release_1.1.rst`) and release 1.0 was commit d9e6825
+(`runs/release_1.0.rst`). Release 1.1 fixed three findings of release 1.0
+(`doc/design_review.rst`, DR-20 to DR-22), all faults of the testbench, not
+of the RTL.
 
 The tools that synthesize, place and route, simulate and check equivalence,
 with their versions and the step that each runs, are listed in
@@ -289,7 +291,7 @@ needs and is not part of the repository.
 | `constraints/` | the SDC for the func and shift modes, of A0 and B0 and of the 1.0 GHz grade |
 | `flow/`, `scripts/` | the layout scripts (floorplan, grid, placement, scan, spares, clock tree, routing, ECO, hand-off views) and the project's own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | the sign-off configurations of A0, B0, B1, C0, the 1.0 GHz grade and grade B1, the digests of releases 1.1, 1.2 and 1.4 and of C0 for release 1.5, and the locked limits (of the 900 MHz block, of C0 and of the 1.0 GHz grade) |
+| `signoff/` | the sign-off configurations of A0, B0, B1, C0, the 1.0 GHz grade and grade B1, the digests of releases 1.1, 1.2, 1.4 and 1.5, and the locked limits (of the 900 MHz block, of C0 and of the 1.0 GHz grade) |
 | `tests/` | the bad cases of the project's checks and the planted faults of the sign-off configurations |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -301,7 +303,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the landing checks: reference model, sign-off of lock, design, bench, coverage and mutants, the flow through placement, equivalence of the placed netlist, early sign-off and the floorplan check of A0, the grade and C0, the B1 listed bench runs at both periods, the C0 listed bench runs at 1.111 ns and the many-seed regression; it routes nothing, so the respins, their proofs and every full sign-off run are left to `make signoff` |
+| `bash .ci/run` | the landing checks: reference model, sign-off of lock, design, bench, coverage and mutants (beside the next steps), the flow through placement, equivalence of the placed netlist, early sign-off and the floorplan check of A0, the grade and C0, the B1 listed bench runs at both periods, the C0 listed bench runs at 1.111 ns and the many-seed regression; it routes nothing, so the respins, their proofs and every full sign-off run are left to `make signoff` |
 | `make sim`, `make sim-b0`, `make sim-b1`, `make sim-b1-1g`, `make sim-c0`, `make sim-c0-1g` | every testbench run in Verilator, on the A0, B0, B1 and C0 RTL (B1 and C0 also at 1.000 ns) |
 | `make regress` | random and phase runs over 50 seeds, every listed run and the late-acknowledgment run, on the A0, B0, grade, B1 and C0 RTLs at 1.111 and 1.000 ns, the B1 and C0 late runs under loss, the listed misses, and each run's cycles against its watchdog |
 | `make late-acks`, `make late-acks-1g`, `make late-acks-b1`, `make late-acks-1g-b1`, `make late-acks-c0` | the late-acknowledgment run alone, on the A0 and the grade's RTL at 1.000 ns, and under loss on the B1 RTL at 1.111 and 1.000 ns and on the C0 RTL at 1.111 ns |
