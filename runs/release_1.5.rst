@@ -398,6 +398,14 @@ joined before the regression (365 s at 12 jobs). Commit add7c2e follows the
 release commit and changes only ``.ci/run``, which ``make signoff`` does not
 read.
 
+A second run, on a clean clone of commit 37adef3 (the records of the
+release) with HOME unset and nothing else of the project running, also
+passed 22 steps and failed none, but took 27 min 8 s (03:09:50 to 03:36:58),
+over the 20 minute aim. Every step up to the listed bench runs took 1.5 to
+2.2 times as long as in the first run (the sign-off of lock, design and
+bench 1,216 s, its mutants 460 s against 224 s), and the cause was not
+found. The landing checks' time therefore stays an open item.
+
 Before that, on a clean clone of commit 5c23df4 alone on the machine, the
 steps ran one after another: 21 passed, 0 failed, 1,290 s of steps (21 min 29
 s of wall time), over the 20 minute aim. The C0 steps took 256 s (flow

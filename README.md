@@ -218,6 +218,9 @@ Open, and not judged by any check, stated plainly:
 - Hold is met with +2.9 ps at FF on A0, B0 and B1, because the ECO stage
   repairs only where its extraction shows a miss; the grade and grade B1 have
   +8.5 ps.
+- The landing checks took 18 min 40 s on a clean clone of add7c2e and
+  27 min 8 s on one of 37adef3, against the 20 minute aim, with every step
+  slower in the second run for a cause not found (`runs/release_1.5.rst`).
 - The hand-off's bad cases (`make handoff-bad`) are planted in the folders
   of A0, B1, the grade and grade B1, and none in C0's.
 - C0 has 4,058 hold cells against A0's 3,295: 1,770 at macro inputs, which
