@@ -18,8 +18,8 @@ drop-in for A0. DR-30 comes from the late-acknowledgment run written for
 DR-24, DR-31 to DR-33 from a review of the plan of stepping B1 (Yelm-RPE
 specification, Stepping B1), and DR-34 and DR-35 from the bench's late runs
 while B1 was made. PS-1 to PS-4 come from a review of the plan of the power
-stepping C0 (Yelm-RPE specification, Stepping C0), and DR-36 from writing
-its RTL.
+stepping C0 (Yelm-RPE specification, Stepping C0), DR-36 from writing
+its RTL, and DR-37 from a run of the bench under completion backpressure.
 
 Bench runs are named by their plusarg (``+test=NAME``). Layout runs are the
 first placement, the first full pass to GDS and sign-off, the floorplan
@@ -531,6 +531,19 @@ their sign-off).
        released layout have.
      - The bench's runs on every stepping; the queue's gate in C0 is proven
        against B1's queue.
+   * - DR-37
+     - Done writes that wait for the completion unit were passed lowest tag
+       first, and IN gives each new write the lowest free tag. With
+       ``host_cpl_ready`` high in 40% of cycles and one-replica writes
+       acknowledged at once, tag 207 completed 2,338 cycles after its last
+       sub-acknowledgment, and in short ready bursts not in 20,000 cycles.
+     - high
+     - The tracker passes waiting entries in tag order, starting after the
+       one passed last, so a done write waits behind at most JOIN_ENTRIES - 1
+       others in the tracker (Yelm-RPE specification, Join tracker; Yelm-RPE
+       interface manual, Completion). Every stepping carries the change.
+     - ``+test=backpressure`` (its completion test under load) on every
+       RTL, and the sign-off of every layout.
 
 The review also recomputed and found sound: the forward and return latencies
 of 9 and 5 cycles against 12 and 6, the lead of each tracker increment over

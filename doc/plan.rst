@@ -744,7 +744,13 @@ write whose extents all missed is therefore done at its last increment, and
 one whose last extent missed waits for its earlier hits. Two entries can
 become done in one cycle. Each entry therefore has a done flag, and one done
 entry per cycle is passed to the completion unit over ``done_valid`` and
-``done_ready``. Every increment reaches the tracker at edge 4 and the earliest
+``done_ready``. A done entry that can't pass at once waits, and the waiting
+entries are passed in tag order, starting after the one passed last and
+wrapping. IN gives each new write the lowest free tag, so a search from tag 0
+would pass a waiting high tag for as long as new writes complete. With the
+rotating search a waiting entry is passed after at most JOIN_ENTRIES - 1
+others. The search reads only the waiting flags and the register of the tag
+passed last, outside the update loop. Every increment reaches the tracker at edge 4 and the earliest
 decrement for its headers at edge 13, so pending never goes below 0. A tag is
 released only after the completion has read the write's context, which follows
 the last sub-acknowledgment or timeout of its messages, so no live entry
@@ -1568,8 +1574,8 @@ has the reset in its enable, so its gate opens while ``clk`` is in reset
      - 208
      - 13, entries by tag bits 7 to 4
      - reset, ``increment_wait`` or ``decrement_wait`` with a select bit of
-       the group set, or ``backlog_load`` while the group holds the lowest
-       waiting entry
+       the group set, or ``backlog_load`` while the group holds the waiting
+       entry that the backlog takes
    * - ``rpe_host_ingress``
      - ``free_tags``
      - 208
@@ -1647,9 +1653,9 @@ has the reset in its enable, so its gate opens while ``clk`` is in reset
 A one-hot select is written in every cycle, so its group is clocked both for
 the bit that an update sets and for the bit that must clear a cycle later.
 The last completion queue word takes itself on a pop, so only a push clocks
-it. B1 writes a zero to the first waiting entry on every backlog load, but
-that changes a bit only while the entry waits, which is when its group holds
-the lowest waiting entry.
+it. B1 writes a zero to the waiting flag of the entry that the backlog takes
+on every backlog load, entry 0 when none waits, but that changes a bit only
+while some entry waits, and then the taken entry lies in the clocked group.
 
 Every new gate is an ``rpe_clock_gate`` whose ``test_enable`` is
 ``scan_en``, so shift mode clocks every flop, as for the gates of A0 (Clocks

@@ -176,7 +176,9 @@ module rpe_join_tracker #(
     end
   end
 
-  // backlog: lowest waiting entry, found from registers and outside the update loop
+  // The backlog takes the first waiting entry after the one last loaded, with wrap, and
+  // finds it from registers outside the update loop. New writes take the lowest free tags,
+  // so a search from tag 0 would pass a high waiting tag for as long as they come.
   function automatic logic [3:0] lowest_set(input logic [15:0] bits);
     logic [3:0] index;
     index = 4'd0;
@@ -191,8 +193,15 @@ module rpe_join_tracker #(
   logic [255:0]     waiting_all;
   logic [15:0]      group_any;
   logic [15:0][3:0] group_lowest;
+  logic             waiting_any;
+  logic [3:0]       last_group;
+  logic [3:0]       last_index;
+  logic [15:0]      last_group_bits;
+  logic [15:0]      later_in_group;
+  logic [15:0]      later_groups;
   logic [3:0]       first_group;
-  logic [7:0]       first_waiting;
+  logic [3:0]       later_group;
+  logic [7:0]       next_waiting;
   logic             backlog_load;
 
   assign waiting_all = 256'(waiting);
@@ -204,21 +213,44 @@ module rpe_join_tracker #(
     end
   end
 
+  assign waiting_any = |group_any;
+  assign last_group = backlog_tag[7:4];
+  assign last_index = backlog_tag[3:0];
+  assign last_group_bits = waiting_all[16*last_group +: 16];
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      later_in_group[i] = last_group_bits[i] & (4'(i) > last_index);
+      later_groups[i] = group_any[i] & (4'(i) > last_group);
+    end
+  end
+
   assign first_group = lowest_set(group_any);
-  assign first_waiting = {first_group, group_lowest[first_group]};
+  assign later_group = lowest_set(later_groups);
+
+  always_comb begin
+    if (|later_in_group) begin
+      next_waiting = {last_group, lowest_set(later_in_group)};
+    end else if (|later_groups) begin
+      next_waiting = {later_group, group_lowest[later_group]};
+    end else begin
+      next_waiting = {first_group, group_lowest[first_group]};
+    end
+  end
+
   assign backlog_load = ~backlog_valid | done_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       backlog_valid <= 1'b0;
     end else if (backlog_load) begin
-      backlog_valid <= |group_any;
+      backlog_valid <= waiting_any;
     end
   end
 
   always_ff @(posedge clk) begin
     if (backlog_load) begin
-      backlog_tag <= first_waiting;
+      backlog_tag <= next_waiting;
     end
   end
 
@@ -255,7 +287,7 @@ module rpe_join_tracker #(
         waiting[e] <= 1'b0;
       end else if ((increment_select[e] & increment_wait) | (decrement_select[e] & decrement_wait)) begin
         waiting[e] <= 1'b1;
-      end else if (backlog_load & (first_waiting == 8'(e))) begin
+      end else if (backlog_load & (next_waiting == 8'(e))) begin
         waiting[e] <= 1'b0;
       end
     end
