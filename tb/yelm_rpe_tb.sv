@@ -297,6 +297,7 @@ module yelm_rpe_tb;
   logic [2:0]  ack_accept_history = '0;
   bit          due_check = 1'b1;
   longint      due_epoch = 0;
+  int          due_backlog = 0;
   longint      acks_accepted = 0;
   longint      completions_seen = 0;
   longint      headers_total = 0;
@@ -1669,6 +1670,7 @@ module yelm_rpe_tb;
       fill_valid = 1'b0;
       fill_bits = '0;
       due_epoch = cycle;
+      due_backlog = 0;
       ack_ready_history = '0;
       ack_accept_history = '0;
       cpl_held = 1'b0;
@@ -1702,6 +1704,7 @@ module yelm_rpe_tb;
         if (write_done[slot] || write_accept[slot] <= due_epoch || write_no_deadline[slot]) continue;
         if (headers_remaining(slot, 1'b1) != 0) continue;
         due = write_accept[slot] + 60 + write_extents[slot];
+        if (due < due_epoch + due_backlog + 60) due = due_epoch + due_backlog + 60;
         if (write_last_ack[slot] + 40 > due) due = write_last_ack[slot] + 40;
         if (write_race_due[slot] > due) due = write_race_due[slot];
         for (int m = 0; m < write_messages[slot]; m++) begin
@@ -3736,6 +3739,7 @@ module yelm_rpe_tb;
       check_intake_stopped();
       result = int'(descriptors_accepted - first);
       $display("write tags: %0d writes in progress at once", result);
+      if (result != WRITE_TAGS) fail($sformatf("%0d writes in progress at once, JOIN_ENTRIES is %0d", result, WRITE_TAGS));
       check_tags_held(result);
     endtask
 
@@ -3827,6 +3831,95 @@ module yelm_rpe_tb;
           fail($sformatf("%0d of %0d writes done while host_cpl_ready was low never completed", missing, parked.size()));
         wait_quiet();
       end
+    endtask
+
+    // Every tag in use, and every write but the one with the highest tag acknowledged and
+    // completed. One-replica writes then keep finishing faster than the host takes
+    // completions. Once acknowledged, the held write must complete behind at most the
+    // completions of the other tags, and not wait until the load ends.
+    task completion_under_load(int tags);
+      logic [47:0]  cookies [$];
+      logic [127:0] kept;
+      logic [47:0]  kept_cookie;
+      int           kept_tag;
+      int           kept_index;
+      int           missing;
+      longint       start;
+      longint       taken;
+      fill(map_key(12'd8, 29'd0), 0, 1'b1, random_entry(1));
+      wait_quiet();
+      transport_defaults();
+      ack_delay_min = 0;
+      ack_delay_max = 4;
+
+      // every tag in use, each write with its acknowledgment held
+      hold_next = tags;
+      held_acks.delete();
+      for (int i = 0; i < tags; i++) begin
+        descriptor_t d;
+        d = new_write(12'd8, 0, 40'(rand_range(0, 2000)), rand_range(1, 40));
+        cookies.push_back(d.cookie);
+        send(d);
+      end
+      start = cycle;
+      while (held_acks.size() < tags && cycle - start < 3000) step(1);
+      if (held_acks.size() < tags) fail($sformatf("bench: %0d of %0d writes sent their header", held_acks.size(), tags));
+
+      // all but the highest tag acknowledged and completed
+      kept_tag = -1;
+      kept_index = 0;
+      kept_cookie = '0;
+      foreach (held_acks[i]) begin
+        ack_t a;
+        int slot;
+        a = ack_t'(held_acks[i]);
+        slot = entry_slot[a.msg_id];
+        if (slot >= 0 && write_tag[slot] > kept_tag) begin
+          kept_tag = write_tag[slot];
+          kept_index = i;
+          kept_cookie = write_desc[slot].cookie;
+        end
+      end
+      kept = held_acks[kept_index];
+      held_acks.delete(kept_index);
+      while (held_acks.size() > 0) pool_add(held_acks.pop_front(), rand_range(1, 40));
+      start = cycle;
+      missing = 1;
+      while (missing > 0 && cycle - start < 5000) begin
+        step(1);
+        missing = 0;
+        foreach (cookies[i]) if (cookies[i] != kept_cookie && !cookies_done.exists(cookies[i])) missing++;
+      end
+      if (missing > 0) fail($sformatf("%0d acknowledged writes did not complete", missing));
+
+      // host_cpl_ready high in short bursts, about one cycle in eleven
+      cpl_ready_mode = READY_BURSTS;
+      burst_low_max = 20;
+      burst_high_max = 3;
+      for (int i = 0; i < 3000; i++) begin
+        if (desc_queue.size() < 8) send(new_write(12'd8, 0, 40'(rand_range(0, 2000)), rand_range(1, 40)));
+        step(1);
+      end
+      direct_data.push_back(kept);
+      direct_when.push_back(0);
+      start = cycle;
+      taken = completions_seen;
+      while (!cookies_done.exists(kept_cookie) && cycle - start < 20000) begin
+        if (desc_queue.size() < 8) send(new_write(12'd8, 0, 40'(rand_range(0, 2000)), rand_range(1, 40)));
+        step(1);
+      end
+      $display("completion under load: tag %0d completed %0d cycles after its acknowledgment, %0d completions taken meanwhile",
+               kept_tag, cycle - start, completions_seen - taken);
+      if (!cookies_done.exists(kept_cookie) || cycle - start > 5000)
+        fail($sformatf("write tag %0d acknowledged at cycle %0d did not complete within 5,000 cycles while %0d other completions were taken",
+                       kept_tag, start, completions_seen - taken));
+
+      // the queued writes go in while completions are still held back, so that none of
+      // them is given a deadline behind the backlog
+      while (desc_queue.size() > 0 || desc_active) step(1);
+      step(20);
+      cpl_ready_mode = READY_ALWAYS;
+      wait_quiet();
     endtask
 
     // every write tag done alone behind completions held at the port, in random order
@@ -3957,6 +4050,7 @@ module yelm_rpe_tb;
       release_held(READY_RANDOM, 1500);
       park_every_tag(tags_in_use);
       done_one_at_a_time(tags_in_use);
+      completion_under_load(tags_in_use);
 
       // a burst of misses with cfg_out_ready low
       cfg_out_ready_mode = READY_NEVER;
@@ -4728,10 +4822,12 @@ module yelm_rpe_tb;
             ready_low_run = 0;
           end
         end
-        // a deadline holds only for writes accepted after the last backpressure
-        if (cpl_ready_mode != READY_ALWAYS || cfg_out_ready_mode != READY_ALWAYS || credit_policy != CREDIT_PROMPT)
+        // A deadline holds only for writes accepted after the last backpressure, and not
+        // before the writes open at its end could have completed at one a cycle.
+        if (cpl_ready_mode != READY_ALWAYS || cfg_out_ready_mode != READY_ALWAYS || credit_policy != CREDIT_PROMPT) begin
           due_epoch = cycle;
-        else if (due_check && cycle % 16 == 0)
+          due_backlog = active_slots.size();
+        end else if (due_check && cycle % 16 == 0)
           due_scan();
       end
 
@@ -4873,9 +4969,21 @@ module yelm_rpe_tb;
     function void drive_ready();
       bit cpl_level;
       bit cfg_level;
-      cpl_level = ready_level(cpl_ready_mode, cpl_burst_left, cpl_burst_level);
+      int left;
+      bit level;
+      // The burst state is copied in and out by hand. Passed straight to the inout
+      // arguments, it left the readies high through every burst in the compiled bench.
+      left = cpl_burst_left;
+      level = cpl_burst_level;
+      cpl_level = ready_level(cpl_ready_mode, left, level);
+      cpl_burst_left = left;
+      cpl_burst_level = level;
       if (cpl_ready_mode == READY_ONCE) cpl_ready_mode = READY_NEVER;
-      cfg_level = ready_level(cfg_out_ready_mode, cfg_burst_left, cfg_burst_level);
+      left = cfg_burst_left;
+      level = cfg_burst_level;
+      cfg_level = ready_level(cfg_out_ready_mode, left, level);
+      cfg_burst_left = left;
+      cfg_burst_level = level;
       cpl_ready_next = garbage ? 1'($urandom) : cpl_level;
       cfg_out_ready_next = garbage ? 1'($urandom) : cfg_level;
     endfunction
