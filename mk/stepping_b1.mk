@@ -162,7 +162,7 @@ b1-reference-bad: $(B0_NETLIST)
 	    --out $(B1_DIR)/cases/wrong_pin.v > $(B1_DIR)/cases/wrong_pin.log 2>&1 || status=$$?; \
 	cat $(B1_DIR)/cases/wrong_pin.log; \
 	if [ $$status -eq 0 ] || [ -e $(B1_DIR)/cases/wrong_pin.v ] \
-	        || ! grep -q '^FAIL _45578_/A1 is on .*, outside the second_live tree' $(B1_DIR)/cases/wrong_pin.log; then \
+	        || ! grep -q '^FAIL _45609_/A2 is on .*, outside the second_live tree' $(B1_DIR)/cases/wrong_pin.log; then \
 	    echo "b1-reference-bad: the pin outside its tree went unseen (exit $$status)"; exit 1; \
 	fi; echo "b1-reference-bad: the pin outside its tree was refused"
 
@@ -177,6 +177,6 @@ b1-layout-bad: $(B0_FINAL_DEF)
 	    $(call layout_stage_status,tests/cases/respin_wrong_pin.tcl,$(B1_DIR)/cases/flow/logs/wrong_pin.log) || status=$$?; \
 	grep -h 'respin:' $(B1_DIR)/cases/flow/logs/wrong_pin.log | head -2; \
 	if [ $$status -eq 0 ] || [ -e $(B1_DIR)/cases/flow/11_wrong_pin.odb ] || grep -q 'pins moved' $(B1_DIR)/cases/flow/logs/wrong_pin.log \
-	        || ! grep -q 'respin: _42766_/A2 is on .*, outside the second_live tree' $(B1_DIR)/cases/flow/logs/wrong_pin.log; then \
+	        || ! grep -q 'respin: remap7496/A is on .*, outside the second_live tree' $(B1_DIR)/cases/flow/logs/wrong_pin.log; then \
 	    echo "b1-layout-bad: the pin outside its tree went unseen (exit $$status)"; exit 1; \
 	fi; echo "b1-layout-bad: the respin stopped on the pin outside its tree"

@@ -60,8 +60,8 @@ define spares_bad_case
 endef
 
 # nets that the bad cases change, each rewired by its respin and with a new V1 via
-B1_BAD_NET = _12973_
-G1B1_BAD_NET = _32432_
+B1_BAD_NET = _32992_
+G1B1_BAD_NET = _32918_
 
 check-spares-b1-bad: $(B1_FINAL_DEF)
 	$(call spares_bad_case,$@,$(A0_FINAL_DEF),$(B1_FINAL_DEF),$(B1_SPARES),$(B0_SPARE_LISTS),$(B1_BAD_NET),$(B1_CHECK_DIR)/spares_bad)

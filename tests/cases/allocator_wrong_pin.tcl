@@ -2,6 +2,6 @@
 # synthesized ready cell that sits on the head_live tree, not on second_live's
 set allocator_layout "B0 synthesis, wrong pin"
 set allocator_changes {
-    _45578_ A1 second_live {pin A2}       "ready: the wrong input of the cell"
-    _45579_ A  head_live   {pin B}        "message ID bit 0 from head_id"
+    _45609_ A2 second_live {pin A1}       "ready: the wrong input of the cell"
+    _45610_ A1 head_live   {pin B2}       "message ID bit 0 from head_id"
 }
