@@ -1,51 +1,38 @@
-# rebuild check of steppings A0 and B0 and of the 1.0 GHz grade against the
-# netlists and DEF of release 1.2, of stepping B1 and grade B1 against those of
-# release 1.4, and of stepping C0 against those of release 1.5
+# rebuild check of the six layouts against the netlists and DEF whose digests
+# signoff/layouts.sha256 records
 
-RELEASE = 1.2
-RELEASE_DIGEST_FILE = signoff/release_$(RELEASE).sha256
-RELEASE_B1 = 1.4
-RELEASE_B1_DIGEST_FILE = signoff/release_$(RELEASE_B1).sha256
-RELEASE_C0 = 1.5
-RELEASE_C0_DIGEST_FILE = signoff/release_$(RELEASE_C0).sha256
+LAYOUT_DIGEST_FILE = signoff/layouts.sha256
 RELEASE_DIGEST = $(PYTHON) scripts/release_digest.py
 G1_NETLIST = $(G1_FLOW_DIR)/synth/$(TOP).v
 G1_FINAL_NETLIST = $(G1_FLOW_DIR)/final/$(TOP).v
 REBUILD_STEPPING_RESULTS = $(NETLIST) $(FINAL_DEF) $(FINAL_NETLIST) $(B0_NETLIST) $(B0_FINAL_DEF) $(B0_FINAL_NETLIST)
 REBUILD_GRADE_RESULTS = $(G1_NETLIST) $(G1_FINAL_DEF) $(G1_FINAL_NETLIST)
-REBUILD_RESULTS = $(REBUILD_STEPPING_RESULTS) $(REBUILD_GRADE_RESULTS)
 REBUILD_B1_RESULTS = $(B1_NETLIST) $(B1_REFERENCE) $(B1_FINAL_DEF) $(B1_FINAL_NETLIST) $(G1B1_REFERENCE) $(G1B1_FINAL_DEF) \
     $(G1B1_FINAL_NETLIST)
 C0_NETLIST = $(C0_FLOW_DIR)/synth/$(TOP).v
 C0_FINAL_NETLIST = $(C0_FINAL_DIR)/$(TOP).v
 REBUILD_C0_RESULTS = $(C0_NETLIST) $(C0_FINAL_DEF) $(C0_FINAL_NETLIST)
+REBUILD_RESULTS = $(REBUILD_STEPPING_RESULTS) $(REBUILD_GRADE_RESULTS) $(REBUILD_B1_RESULTS) $(REBUILD_C0_RESULTS)
 REBUILD_BAD = $(BUILD)/rebuild_bad
 
-# each release: its digest file, the target that writes it, and its results
-REBUILD_RELEASES = '$(RELEASE_DIGEST_FILE) release-digest $(REBUILD_RESULTS)' \
-    '$(RELEASE_B1_DIGEST_FILE) release-digest-b1 $(REBUILD_B1_RESULTS)' \
-    '$(RELEASE_C0_DIGEST_FILE) release-digest-c0 $(REBUILD_C0_RESULTS)'
+.PHONY: layout-digest check-rebuild check-rebuild-bad
 
-.PHONY: release-digest release-digest-b1 release-digest-c0 check-rebuild check-rebuild-bad
+# run only when a layout's inputs change, from a build of a commit that holds them
+LAYOUT_DIGEST_COMMIT = $(shell git rev-parse --short HEAD)
 
-# run only when a release is cut
-release-digest:
-	$(RELEASE_DIGEST) --write $(RELEASE_DIGEST_FILE) --release $(RELEASE) \
+layout-digest:
+	@test -z "$$(git status --porcelain -- rtl eco c0 rtl_1g constraints flow macros tools mk Makefile)" \
+	    || { echo "layout-digest: the layout inputs differ from commit $(LAYOUT_DIGEST_COMMIT)"; exit 1; }
+	$(RELEASE_DIGEST) --write $(LAYOUT_DIGEST_FILE) --build "the build of commit $(LAYOUT_DIGEST_COMMIT)" \
 	    --file 'A0 synthesized netlist=$(NETLIST)' --file 'A0 final netlist=$(FINAL_NETLIST)' \
 	    --file 'A0 final DEF=$(FINAL_DEF)' --file 'B0 synthesized netlist=$(B0_NETLIST)' \
 	    --file 'B0 final netlist=$(B0_FINAL_NETLIST)' --file 'B0 final DEF=$(B0_FINAL_DEF)' \
 	    --file 'grade synthesized netlist=$(G1_NETLIST)' --file 'grade final netlist=$(G1_FINAL_NETLIST)' \
-	    --file 'grade final DEF=$(G1_FINAL_DEF)'
-
-release-digest-b1:
-	$(RELEASE_DIGEST) --write $(RELEASE_B1_DIGEST_FILE) --release $(RELEASE_B1) \
+	    --file 'grade final DEF=$(G1_FINAL_DEF)' \
 	    --file 'B1 synthesized netlist=$(B1_NETLIST)' --file 'B1 reference netlist=$(B1_REFERENCE)' \
 	    --file 'B1 final netlist=$(B1_FINAL_NETLIST)' --file 'B1 final DEF=$(B1_FINAL_DEF)' \
 	    --file 'grade B1 reference netlist=$(G1B1_REFERENCE)' --file 'grade B1 final netlist=$(G1B1_FINAL_NETLIST)' \
-	    --file 'grade B1 final DEF=$(G1B1_FINAL_DEF)'
-
-release-digest-c0:
-	$(RELEASE_DIGEST) --write $(RELEASE_C0_DIGEST_FILE) --release $(RELEASE_C0) \
+	    --file 'grade B1 final DEF=$(G1B1_FINAL_DEF)' \
 	    --file 'C0 synthesized netlist=$(C0_NETLIST)' --file 'C0 final netlist=$(C0_FINAL_NETLIST)' \
 	    --file 'C0 final DEF=$(C0_FINAL_DEF)'
 
@@ -63,44 +50,30 @@ REBUILD_MAKE_FILES = Makefile $(filter-out mk/rebuild.mk,$(wildcard mk/*.mk tool
 # is missing fails too (release 1.5 until it is cut), and every release is checked
 # before the target fails on any of them.
 check-rebuild:
-	@for release in $(REBUILD_RELEASES); do \
-	    set -- $$release; digest=$$1; shift 2; \
-	    if [ ! -f $$digest ]; then \
-	        echo "check-rebuild: $$digest does not exist, so the check fails after the other releases"; continue; \
-	    fi; \
-	    test "$$(awk 'NF && !/^#/ { print $$(NF - 1) }' $$digest | sort)" = "$$(printf '%s\n' "$$@" | sort)" \
-	        || { echo "check-rebuild: FAIL, the results of this build are not the files that $$digest lists"; exit 1; }; \
-	done
+	@test -f $(LAYOUT_DIGEST_FILE) || { echo "check-rebuild: FAIL, $(LAYOUT_DIGEST_FILE) does not exist"; exit 1; }
+	@test "$$(awk 'NF && !/^#/ { print $$(NF - 1) }' $(LAYOUT_DIGEST_FILE) | sort)" = "$$(printf '%s\n' $(REBUILD_RESULTS) | sort)" \
+	    || { echo "check-rebuild: FAIL, the results of this build are not the files that $(LAYOUT_DIGEST_FILE) lists"; exit 1; }
 	$(MAKE) --no-print-directory $(REBUILD_STEPPING_RESULTS) $(B1_NETLIST) $(B1_REFERENCE) $(B1_FINAL_DEF) rtl-1g c0-rtl
 	$(G1_MAKE) $(REBUILD_GRADE_RESULTS)
 	$(MAKE) --no-print-directory 1g-b1-layout 1g-b1-reference
 	$(C0_MAKE) $(REBUILD_C0_RESULTS)
-	@status=0; for release in $(REBUILD_RELEASES); do \
-	    set -- $$release; digest=$$1; target=$$2; shift 2; \
-	    newer=$$(for result in "$$@"; do find $(REBUILD_MAKE_FILES) -newer $$result; done | sort -u); \
-	    if [ ! -f $$digest ]; then \
-	        echo "check-rebuild: FAIL, $$digest does not exist, and make $$target writes it when the release is cut"; \
-	        status=1; \
-	    elif [ -n "$$newer" ]; then \
-	        echo "check-rebuild: FAIL, the build of the files that $$digest lists predates an edit of" $$newer; status=1; \
-	    else \
-	        $(RELEASE_DIGEST) --check $$digest || status=1; \
-	    fi; \
-	done; exit $$status
+	@newer=$$(for result in $(REBUILD_RESULTS); do find $(REBUILD_MAKE_FILES) -newer $$result; done | sort -u); \
+	if [ -n "$$newer" ]; then \
+	    echo "check-rebuild: FAIL, the build of the files that $(LAYOUT_DIGEST_FILE) lists predates an edit of" $$newer; exit 1; \
+	fi; \
+	$(RELEASE_DIGEST) --check $(LAYOUT_DIGEST_FILE)
 
-# Each bad case is a final DEF with its die moved by one database unit: A0's and the
-# grade's against release 1.2, B1's against release 1.4 and C0's against release
-# 1.5. The target passes only when the check fails on that DEF's row alone and
-# matches every other file of its release, so C0's case fails until the digest
-# file of release 1.5 exists.
+# Each bad case is a final DEF with its die moved by one database unit, of A0, the
+# grade, B1 and C0. The target passes only when the check fails on that DEF's row
+# alone and matches every other file of the digest.
 check-rebuild-bad: $(FINAL_DEF) rtl-1g c0-rtl
 	$(G1_MAKE) $(G1_FINAL_DEF)
 	$(MAKE) --no-print-directory $(B1_FINAL_DEF)
 	$(C0_MAKE) $(C0_FINAL_DEF)
-	@set -e; for case in "a0 $(FINAL_DEF) $(RELEASE_DIGEST_FILE) $(words $(REBUILD_RESULTS)) A0 final DEF" \
-	        "1g $(G1_FINAL_DEF) $(RELEASE_DIGEST_FILE) $(words $(REBUILD_RESULTS)) grade final DEF" \
-	        "b1 $(B1_FINAL_DEF) $(RELEASE_B1_DIGEST_FILE) $(words $(REBUILD_B1_RESULTS)) B1 final DEF" \
-	        "c0 $(C0_FINAL_DEF) $(RELEASE_C0_DIGEST_FILE) $(words $(REBUILD_C0_RESULTS)) C0 final DEF"; do \
+	@set -e; for case in "a0 $(FINAL_DEF) $(LAYOUT_DIGEST_FILE) $(words $(REBUILD_RESULTS)) A0 final DEF" \
+	        "1g $(G1_FINAL_DEF) $(LAYOUT_DIGEST_FILE) $(words $(REBUILD_RESULTS)) grade final DEF" \
+	        "b1 $(B1_FINAL_DEF) $(LAYOUT_DIGEST_FILE) $(words $(REBUILD_RESULTS)) B1 final DEF" \
+	        "c0 $(C0_FINAL_DEF) $(LAYOUT_DIGEST_FILE) $(words $(REBUILD_RESULTS)) C0 final DEF"; do \
 	    set -- $$case; name=$$1; def=$$2; digest=$$3; files=$$4; shift 4; \
 	    test -f $$digest || { echo "check-rebuild-bad: FAIL, $$digest does not exist, so the changed $$* can't be checked"; \
 	        exit 1; }; \
@@ -111,8 +84,8 @@ check-rebuild-bad: $(FINAL_DEF) rtl-1g c0-rtl
 	    status=0; $(RELEASE_DIGEST) --check $$digest --replace $$def=$(REBUILD_BAD)/$$name/$(TOP).def \
 	        > $(REBUILD_BAD)/$$name/check.log || status=$$?; \
 	    grep '^FAIL' $(REBUILD_BAD)/$$name/check.log || true; \
-	    if [ $$status -ne 1 ] || ! grep -qx "FAIL $$*: differs from the release" $(REBUILD_BAD)/$$name/check.log \
-	            || [ $$(grep '^FAIL' $(REBUILD_BAD)/$$name/check.log | grep -vc '^FAIL release digest:') -ne 1 ] \
+	    if [ $$status -ne 1 ] || ! grep -qx "FAIL $$*: differs from the digest" $(REBUILD_BAD)/$$name/check.log \
+	            || [ $$(grep '^FAIL' $(REBUILD_BAD)/$$name/check.log | grep -vc '^FAIL digest:') -ne 1 ] \
 	            || [ $$(grep -c '^PASS' $(REBUILD_BAD)/$$name/check.log) -ne $$(($$files - 1)) ]; then \
 	        echo "check-rebuild-bad: the changed $$* went unseen (exit $$status)"; exit 1; \
 	    fi; \
