@@ -197,7 +197,16 @@ At most JOIN_ENTRIES writes are in progress at once, and JOIN_ENTRIES is 208.
 A write stops counting
 when its completion has read the write's context, which can be before the
 host takes the completion. While JOIN_ENTRIES writes are in progress,
-``host_desc_ready`` is low.
+``host_desc_ready`` is low. Up to four completions that have read their
+context can wait for the host, so with ``host_cpl_ready`` low at most
+JOIN_ENTRIES + 4 descriptors are accepted.
+
+A write whose messages are all acknowledged or timed out completes behind at
+most JOIN_ENTRIES + 3 other completions, whatever new writes arrive. Done
+writes that wait for the completion unit are taken in write-tag order,
+starting after the tag taken last and wrapping, so at most JOIN_ENTRIES - 1
+of them go ahead of it, besides the four completions that may already have
+read their context.
 
 Replica header
 --------------
@@ -216,7 +225,9 @@ One header is sent for each replica of each extent that hits in the map.
      - replica table entry, 0 to 1,023
    * - 245:237
      - ``lap``
-     - pass of the table's allocator through the ring when the entry was taken
+     - pass of the table's allocator through the ring when the entry was
+       taken, modulo 512. The head keeps passing live entries, so after the
+       ring was full the lap can rise by more than one between two headers.
    * - 236:230
      - ``node``
      - destination node, 0 to 127
@@ -273,7 +284,9 @@ were accepted.
 
 ``rep_valid`` rises only while the block holds a credit. Credits are counted
 in a 9-bit counter; each header spends one. After ``rst_n`` the block holds no
-credit. Credits beyond 511 outstanding are a protocol error and are lost.
+credit. Credits beyond 511 outstanding are a protocol error and are lost. A
+header that waits for a credit is on ``rep_valid`` after the fourth edge
+following the edge that takes the credit.
 
 Sub-acknowledgment
 ------------------
@@ -424,7 +437,8 @@ Packets out, on ``cfg_out_data``:
 
 Unlisted bits of an outgoing packet are 0. Each register read gets one
 response, in the order of the reads. Each missed extent gets one miss
-request, in extent order. The order between responses and miss requests is
+request. Miss requests leave in the order in which descriptors were
+accepted, and in extent order within a write. The order between responses and miss requests is
 free.
 
 Map entries and fills
@@ -463,7 +477,8 @@ fill first reads the four tags of the set. If a valid way holds the key's tag,
 that way is written, otherwise the way that the packet names. A fill with
 valid 0 invalidates the way that holds the tag, or the named way if none does.
 A fill's data packets that arrive without a key packet since the last fill use
-the last key. After ``rst_n`` the last key is key 0, way 0 and valid 0, so a
+the last key. Other packets may come between the packets of a fill. A fill
+uses the three data words last received, and ``rst_n`` does not clear them. After ``rst_n`` the last key is key 0, way 0 and valid 0, so a
 fill whose key packet came before the reset invalidates at most one way.
 
 A fill takes effect at one cycle F. A lookup whose first extent registered
@@ -471,7 +486,9 @@ its set index before F reads the old entry, and one that registers it after F
 reads the new one; the splitter registers no set index in the cycles that the
 fill spends reading the tags and writing the entry. A lookup of a key whose
 entry is being filled may therefore miss and send a miss request even though
-a fill is under way.
+a fill is under way. Every descriptor accepted after the response to a
+register read that follows the fill's last packet is looked up with the fill
+in place.
 
 An extent hits when a valid way's tag equals the key's tag. An entry with a
 count of 0 hits and sends no header. A miss sends a miss request and no
@@ -569,6 +586,15 @@ Addresses are in 32-bit words. Unlisted addresses read 0 and ignore writes.
 Counters are 32 bits and wrap. An event and a write-one-to-clear of the same
 ``STATUS`` bit in one cycle leave the bit set.
 
+A read reflects every event that reached its port at least 2 cycles before
+the read packet was taken, and every sub-acknowledgment accepted at least 8
+cycles before it for ``ACK_COUNT``, ``DROP_COUNT``, ``RESIDUE_COUNT`` and
+``STATUS.DROP``. For an event within that window the order is free. The port
+event of a hit is the extent's first header (for an entry with a count of 0,
+the write's completion), that of a miss its miss request, and that of a
+timeout the completion of its write. Packets taken before the read, such as
+an unknown packet that sets ``STATUS.CFG_ERROR``, are always reflected.
+
 Writes to RO registers are ignored. Bits that a register does not list read 0
 and ignore writes, so a ``TIMEOUT`` write takes only data bits [7:0] before
 the limit of 240 is applied.
@@ -584,7 +610,8 @@ ignored.
 
 After release the block writes zero to every map tag valid bit and to every
 sequence number, 256 cycles in all. The ready outputs then rise, except
-``host_desc_ready``, which also waits for ``CONTROL.ENABLE``. Every register,
+``host_desc_ready``, which also waits for ``CONTROL.ENABLE``. Credits, like
+transfers, count from the first edge at which the ready outputs are high. Every register,
 counter, queue, tracker entry and live bit is cleared, the coarse time
 restarts at 0, and the credit count is 0. The transport engine, which shares
 ``rst_n``, must return its credits after the reset and drop its
@@ -681,10 +708,17 @@ Requests that meet
      - the read returns the written value
    * - completion of a write and the miss requests of its extents
      - the order is free, and a completion can leave before the miss
-       requests of its write
+       requests of its write, so the write tag of a miss request can
+       already belong to a later write. The key and extent index name the
+       extent.
    * - ``CONTROL.GENERATION`` changed while messages are live
      - their sub-acknowledgments are dropped, and each such message times out
        (never, while ``TIMEOUT`` is 0)
+   * - ``CONTROL`` write and a sub-acknowledgment
+     - one accepted at least 4 cycles before the write packet was taken is
+       judged by the old GENERATION, one accepted after the response to a
+       read that follows the write by the new one, and one in between by
+       either
 
 Stepping B0
 -----------
@@ -778,8 +812,8 @@ its own, in which no header takes an entry. The head therefore moves at most
 one entry a cycle, and a pass of the ring takes 1,024 cycles plus the cycles
 in which the head is free and no header takes it. Headers carry consecutive
 ``msg_id`` values, modulo 1,024, with the entries that were live when the
-head reached them left out, and ``lap`` counts up when ``msg_id`` wraps from
-1,023 to 0. An entry whose sub-acknowledgment or timeout is counted in the
+head reached them left out. ``lap`` counts the head's passes, so after the
+ring was full it can rise by more than one between two headers. An entry whose sub-acknowledgment or timeout is counted in the
 cycle before the head reaches it can also be left out.
 
 Each live entry that the head passes costs one header cycle while a header is
