@@ -534,16 +534,17 @@ their sign-off).
    * - DR-37
      - Done writes that wait for the completion unit were passed lowest tag
        first, and IN gives each new write the lowest free tag. With
-       ``host_cpl_ready`` high in 40% of cycles and one-replica writes
-       acknowledged at once, tag 207 completed 2,338 cycles after its last
-       sub-acknowledgment, and in short ready bursts not in 20,000 cycles.
+       ``host_cpl_ready`` high in short bursts and one-replica writes
+       acknowledged at once, tag 207 did not complete within 5,000 cycles of
+       its last sub-acknowledgment while 1,784 other completions were taken.
      - high
      - The tracker passes waiting entries in tag order, starting after the
        one passed last, so a done write waits behind at most JOIN_ENTRIES - 1
        others in the tracker (Yelm-RPE specification, Join tracker; Yelm-RPE
        interface manual, Completion). Every stepping carries the change.
      - ``+test=backpressure`` (its completion test under load) on every
-       RTL, and the sign-off of every layout.
+       RTL at both periods: tag 207 completes 1,506 to 1,747 cycles after its
+       sub-acknowledgment, behind 141 to 153 others (``make regress``).
 
 The review also recomputed and found sound: the forward and return latencies
 of 9 and 5 cycles against 12 and 6, the lead of each tracker increment over
