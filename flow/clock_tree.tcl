@@ -161,6 +161,26 @@ foreach {iterm original} $macro_clock_pins {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 }
+# drivers of the macro buffers' input nets
+# The tree builder sized these drivers before the macro buffers joined their nets. A
+# layout whose tree buffers are small may set clock_macro_feed_buffer, the master that
+# each such driver then takes.
+if {[info exists clock_macro_feed_buffer]} {
+    set feed_master [$db findMaster $clock_macro_feed_buffer]
+    set resized 0
+    foreach input [dict keys $fed] {
+        foreach iterm [[$block findNet $input] getITerms] {
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]
+                    && [[$driver getMaster] getName] ne $clock_macro_feed_buffer} {
+                $driver swapMaster $feed_master
+                incr resized
+            }
+        }
+    }
+    puts "clock: $resized drivers of macro buffer inputs resized to $clock_macro_feed_buffer"
+}
+
 global_connect
 detailed_placement
 puts "clock: [expr {[llength $macro_clock_pins] / 2}] macro clock pins on buffers from [dict size $fed] leaf inputs"

@@ -73,3 +73,9 @@ set repair_slew_in_eco 1
 # of slew at SS. Each macro buffer is placed a quarter of the way from its leaf buffer
 # to the macro pin, so that it drives the long wire itself.
 set clock_macro_buffer_reach 0.25
+
+# The macro buffers then loaded the small tree buffers that feed them, and in C0's
+# layout of the rotating backlog search the net feeding four egress FIFO macro
+# buffers from a BUFx6f reached 65.5 ps at SS, with the macros' insertion at 404 ps.
+# Each driver of a macro buffer's input net therefore takes the macro buffer's master.
+set clock_macro_feed_buffer BUFx12f_ASAP7_75t_R
