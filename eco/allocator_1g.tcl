@@ -2,7 +2,7 @@
 # respin_1g_b1.tcl and flow/b1_room.tcl, in the form of allocator_b0.tcl
 set allocator_layout grade
 set allocator_changes {
-    remap7434 B  second_live {pin A}      "ready: the live head alone stops a take"
+    remap7295 A  second_live {pin B}      "ready: the live head alone stops a take"
     _45198_ B  second_live {pin A}        "step: the entry after a live head is never skipped"
     _45214_ A1 second_live {pin A2}       "step: the entry after a live head is never skipped"
     _45194_ A1 head_live   {pin B2}       "message ID bit 0 from head_id"
