@@ -359,12 +359,14 @@ their sign-off).
        a metal-only change of the released A0 masks.
      - high
      - The grade's RTL is a copy of the B0 RTL with its own patches in
-       ``rtl_1g/``. ``rtl/`` and ``eco/`` are unchanged, and the flow settings
+       ``rtl_1g/``, of which there are none. A change to ``rtl/`` or ``eco/``
+       reaches every stepping, so all six layouts are rebuilt and their
+       digests written again by ``make layout-digest``. The flow settings
        that only the grade sets leave A0 and B0 as they were.
-     - ``make check-rebuild`` compares the synthesized netlists, final
-       netlists and final DEF of A0, B0 and the grade with the digests of
-       release 1.2, and ``make check-rebuild-bad`` fails on A0's and on the
-       grade's DEF with one changed character; both are in ``make signoff``.
+     - ``make check-rebuild`` compares the netlists and final DEF of all six
+       layouts with the digests in ``signoff/layouts.sha256``, and
+       ``make check-rebuild-bad`` fails on the final DEF of A0, the grade, B1
+       and C0 with its die moved by one unit; both are in ``make signoff``.
    * - DR-28
      - A chip that placed A0 takes the grade in its place. A pin, blockage or
        size that drifts in the grade's abstract, or a pin whose direction
@@ -404,7 +406,7 @@ their sign-off).
        passed on every lap, and a copy inside the bound can then meet its
        entry in its own lap and be counted against a new message.
      - high
-     - A0, B0 and the grade stay as released, and their bound holds only
+     - A0, B0 and the grade keep A0's allocator, and their bound holds only
        while no message stays live for a lap (integration notes, Late
        sub-acknowledgments while messages wait for their timeout). B1 and
        grade B1 are metal-only respins of the B0 and grade layouts whose head
@@ -415,10 +417,11 @@ their sign-off).
        ``+test=late_acks +stepping=b1`` with ``+lose=10000``, with
        ``+lose=1500 +timeout=240`` and with ``+hold=3`` in ``make regress``
        (the first also as ``make late-acks-b1`` and
-       ``make late-acks-1g-b1``), which pass on the B1 RTL at 1.111 and
-       1.000 ns, last in the regression of sign-off run 14 (release 1.4). They drop the copies at the bound and just inside
-       it, count the copy at the lap wrap as predicted, and measure the
-       shortest lap and the header cycles lost. Open on A0, B0 and the grade:
+       ``make late-acks-1g-b1``), which pass on the B1 RTL with the rotating
+       search of the join tracker at 1.111 and 1.000 ns. They drop the
+       copies at the bound and just inside it, count the copy at the lap wrap
+       as predicted, and measure the shortest lap and the header cycles
+       lost. Open on A0, B0 and the grade:
        the listed miss ``+test=late_acks +lose=10000`` in ``make regress`` on
        their RTL at both periods is unchanged, with copies counted 516.1 us
        after their header at 1.000 ns and 574.2 us after it at 1.111 ns.
@@ -520,8 +523,9 @@ their sign-off).
      - C0's layout changes are in its own settings file and in a stage that
        only C0's make targets call. The two shared files that changed read
        a setting only where C0 sets it.
-     - The rebuild check of release 1.5: the digests of releases 1.2 and
-       1.4 unchanged.
+     - The rebuild check against ``signoff/layouts.sha256``, whose digests
+       of the five other layouts stayed the same when C0's clock stage was
+       added.
    * - DR-36
      - The specification gave each bank a two-entry holding queue that
        stops the builder at more than two writes waiting. The RTL has three

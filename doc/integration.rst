@@ -8,13 +8,10 @@ and the layers above it. The block contains 19 SRAM macros with abstract and
 typical-only views, and draws nothing above M7.
 
 The outline, pins, straps and scan chains below were read from the final
-DEF of commit 64bfe38, built by ``make gds`` at S = 198.45 um and 208 join
-entries, and the frozen A0 of commit 234f3fd has the same outline, pins and
-grid. Timing, power and IR figures come from sign-off run 7, ``make signoff``
-on a clean checkout of commit 234f3fd (run records A0 at its final size and
-Stepping B0 on the frozen A0 layout). Run 8 of release 1.1, on a clean
-checkout of commit 1496856, built the same layouts byte for byte and gave the
-same figures (run record Release 1.1).
+DEF of the A0 layout of commit 1bb6ce0, built by ``make gds`` at
+S = 198.45 um and 208 join entries. Timing, power and IR figures come from
+sign-off run 16, the sign-off command on the six layouts of commit 1bb6ce0
+(run record The completion order on every layout).
 
 Outline
 -------
@@ -198,13 +195,13 @@ with supply sources at those crossings only. The sign-off took M8 straps
 crossings for each net at S = 198.45 um and gave 158 at 201.15 um
 (``scripts/power_sources.py``, whose constants are changed to the chip's
 positions once these are fixed). The block's 3% per rail is its own share of
-the chip's drop, and the chip's drop down to the M8 straps adds to it. Run 7
-measured 1.07% on VDD (7.5 mV) and 1.14% on VSS (8.0 mV), worst at the egress
-FIFO macros under the notch, with each macro at the specification's 2 mW
-(3 mW for a 256 x 128).
+the chip's drop, and the chip's drop down to the M8 straps adds to it. Run 16
+measured 1.07% on VDD (7.47 mV) and 1.15% on VSS (8.05 mV), worst at the
+egress FIFO macros under the notch, with each macro at the specification's
+2 mW (3 mW for a 256 x 128).
 
-The block draws 57.2 mW at the typical corner on the workload in run 7, of
-which 42.1 mW is the macros at the specification's figures and 15.1 mW the
+The block draws 57.9 mW at the typical corner on the workload in run 16, of
+which 42.1 mW is the macros at the specification's figures and 15.8 mW the
 standard cells. The macros' own Liberty views carry placeholder power, which
 the analysis leaves out (run record Power figures of the sign-off).
 
@@ -238,7 +235,7 @@ Clocks and resets
 
 The chip's clock tree must balance each neighbour's port registers against
 the block's port registers, which sit at the mean clock arrival inside the
-block. Run 7 measured that arrival from each clock pin as follows:
+block. Run 16 measured that arrival from each clock pin as follows:
 
 .. list-table::
    :header-rows: 1
@@ -249,17 +246,17 @@ block. Run 7 measured that arrival from each clock pin as follows:
      - TT
      - FF
    * - ``clk``
-     - 285 ps
-     - 201 ps
-     - 154 ps
+     - 304 ps
+     - 215 ps
+     - 165 ps
    * - ``ref_clk``
-     - 45 ps
-     - 31 ps
-     - 23 ps
+     - 39 ps
+     - 27 ps
+     - 20 ps
 
-Every port register is within 17.6 ps of that arrival (limit 5% of the
-period), and the insertion delay over all sinks, macros included, is 286 to
-329 ps at SS.
+Every port register is within 17.7 ps of that arrival (limit 5% of the
+period), and the insertion delay over all sinks, macros included, is 311 to
+351 ps at SS (``make check-clock-tree``).
 
 The two resets need no order between them. Each may be asserted alone, and
 at power-up both are asserted while both clocks run, each for at least its
@@ -350,8 +347,8 @@ The flops are ``SDFH`` cells whose scan path runs through the inverting QN
 output, so each chain inverts at every flop, and the pattern at ``scan_out``
 is the one shifted in, inverted when the chain length is odd. Chain ``n`` runs
 from ``scan_in[n]`` to ``scan_out[n]``. The lengths change with the cell
-count. Run 7 shifted through all 16 chains on the final netlists of A0 and B0 (``make
-scan-shift`` and ``make scan-shift-b0``).
+count. Run 16 shifted through all 16 chains on the final netlists of A0 and
+B0 (``make scan-shift`` and ``make scan-shift-b0``).
 
 Stepping B0
 -----------
@@ -451,15 +448,13 @@ the supply pins included. ``make dropin-check`` compares the two LEF files and
 the pins of the two sets of timing models, and fails on any difference. A chip
 that placed A0 therefore keeps the block's position, its pin access, its M8
 straps and the supply sources, and changes only what the table below lists.
-The clock figures come from ``make check-clock-tree`` and the hand-off
-constraints on the layouts of sign-off run 9, and the power and IR figures
-from that run; sign-off runs 10 (release 1.2) and 11 (release 1.3) gave
-every one of them again.
-The mean arrivals are those written in the comments of the hand-off
-constraints, from the layout flow's timer; the sign-off command's port-skew check
-reads up to 0.6 ps more for ``clk`` and up to 1.4 ps more for ``ref_clk``,
-from its own timer (A0 285.5 / 201.0 / 154.2 ps, grade 349.8 / 247.0 /
-189.1 ps).
+The clock figures come from ``make check-clock-tree``,
+``make check-clock-tree-1g`` and the hand-off constraints on the layouts of
+sign-off run 16, and the power and IR figures from that run. The mean
+arrivals are those written in the comments of the hand-off constraints, from
+the layout flow's timer. The sign-off command's port-skew check reads up to
+1.3 ps more for ``clk`` and up to 0.6 ps more for ``ref_clk`` from its own
+timer (A0 304.0 / 215.0 / 165.4 ps, grade 350.2 / 247.6 / 189.8 ps).
 
 .. list-table::
    :header-rows: 1
@@ -475,29 +470,29 @@ from its own timer (A0 285.5 / 201.0 / 154.2 ps, grade 349.8 / 247.0 /
      - the clock period, with the neighbours' port budgets kept in
        picoseconds (table above)
    * - mean ``clk`` arrival at the port registers, SS / TT / FF
-     - 285.0 / 200.4 / 153.6 ps
-     - 349.9 / 246.6 / 188.6 ps
-     - the neighbours' port registers are balanced 64.9 / 46.2 / 35.0 ps
+     - 302.7 / 214.0 / 164.5 ps
+     - 349.1 / 246.5 / 188.8 ps
+     - the neighbours' port registers are balanced 46.4 / 32.5 / 24.3 ps
        later
    * - ``clk`` insertion delay over all sinks, SS / TT / FF
-     - 286 to 329 / 200 to 231 / 151 to 179 ps
-     - 357 to 394 / 251 to 278 / 190 to 214 ps
+     - 311 to 351 / 217 to 249 / 165 to 193 ps
+     - 351 to 395 / 248 to 280 / 190 to 215 ps
      - the chip's clock balance moves by the difference
    * - ``clk`` skew over all sinks, SS / TT / FF
-     - 43 / 31 / 28 ps
-     - 36 / 28 / 24 ps
+     - 40 / 32 / 29 ps
+     - 44 / 32 / 25 ps
      - nothing
    * - mean ``ref_clk`` arrival, SS / TT / FF
-     - 43.8 / 30.2 / 22.8 ps
-     - 42.6 / 29.3 / 22.1 ps
-     - nothing beyond 1.2 ps
+     - 38.0 / 26.2 / 19.9 ps
+     - 43.1 / 29.7 / 22.5 ps
+     - nothing beyond 5.1 ps
    * - power, typical corner, workload
-     - 57.2 mW at 900 MHz, 42.1 mW of it the macros
-     - 64.8 mW at 1.0 GHz, 46.9 mW of it the macros
-     - the supply budget, 7.6 mW more
+     - 57.9 mW at 900 MHz, 42.1 mW of it the macros
+     - 64.3 mW at 1.0 GHz, 46.9 mW of it the macros
+     - the supply budget, 6.4 mW more
    * - static IR drop, same M8 straps and sources
-     - 1.07% VDD, 1.14% VSS
-     - 1.19% VDD (8.3 mV), 1.28% VSS (9.0 mV)
+     - 1.07% VDD, 1.15% VSS
+     - 1.19% VDD (8.32 mV), 1.28% VSS (8.97 mV)
      - nothing, the block's share stays within 3% per rail
    * - timing models and constraints
      - ``build/handoff/a0`` (or ``b0``)
@@ -526,8 +521,9 @@ chip's timing must read the grade's models and constraints, never A0's.
 Every hand-off folder holds ``spare_map.json``, the map of the layout's spare
 cells: each cluster with its position and cells, each cell free or used, and
 each spare flop with its clock leaf and its place in its scan chain. The
-grade has 84 clusters (1,176 cells, none used), against 94 in A0 and B0 (27
-cells used in B0). A metal-only change of the grade starts from its own map.
+grade has 94 clusters (1,316 cells, none used), as A0 and B0 have, and B0
+uses 27 of its cells. A metal-only change of the grade starts from its own
+map.
 
 Late sub-acknowledgments while messages wait for their timeout
 --------------------------------------------------------------
@@ -546,23 +542,23 @@ The late-acknowledgment run of the bench shows it (``+test=late_acks
 +lose=10000``, a listed miss of ``make regress``): with one sub-acknowledgment
 in 10,000 lost and ``TIMEOUT`` at 200, a copy was counted against a new
 message in its entry 516.1 us after its header at 1.000 ns and 574.2 us after
-it at 1.111 ns. A0, B0 and the grade stay as released (Yelm-RPE design
-review, DR-30). A chip that uses one of them, and whose transport engine can
-deliver a copy close to the bound, should hold it to 512 x (1,024 - N)
-cycles, with N taken from its loss rate and ``TIMEOUT``, or lower ``TIMEOUT``
-so that fewer messages stay live for a lap. B1 and grade B1 keep the full
-bound (Stepping B1 and grade B1).
+it at 1.111 ns. The allocator of A0, B0 and the grade is unchanged and still
+carries this fault (Yelm-RPE design review, DR-30). A chip that uses one of
+them, and whose transport engine can deliver a copy close to the bound,
+should hold it to 512 x (1,024 - N) cycles, with N taken from its loss rate
+and ``TIMEOUT``, or lower ``TIMEOUT`` so that fewer messages stay live for a
+lap. B1 and grade B1 keep the full bound (Stepping B1 and grade B1).
 
 Stepping B1 and grade B1
 ------------------------
 
 B1 is a metal-only respin of the routed B0 database, and grade B1 of the
-grade's routed database of release 1.2. Each moves 24 input pins in the
-replica table's allocator and takes no spare cell, so its cells, front-end
-layers and M1 are those of its start layout. The outline, pins, power grid,
-port budgets and delivered views of B1 are those of B0, and those of grade B1
-are the grade's. Grade B1 therefore takes
-A0's place in a chip as the grade does (Taking the grade in A0's place).
+grade's routed database. Each moves 24 input pins in the replica table's
+allocator and takes no spare cell, so its cells, front-end layers and M1 are
+those of its start layout. The outline, pins, power grid, port budgets and
+delivered views of B1 are those of B0, and those of grade B1 are the grade's.
+Grade B1 therefore takes A0's place in a chip as the grade does (Taking the
+grade in A0's place).
 Software sees the function of B0, or of the grade, with the allocator rule of
 the interface manual (Stepping B1).
 
@@ -609,13 +605,12 @@ with nothing lost. With 297 entries held live, headers fell to 709.96 per
 bench).
 
 The timing figures of Clocks and resets and of Taking the grade in A0's place
-are those of the start layouts. In the sign-off of each respin (run record of
-release 1.4) B1 has the setup, hold and IR drop of B0: +42.4 ps at SS
-and +2.9 ps at FF in func and shift, and 1.07% of VDD and 1.14% of VSS; its
-power is 57.26 mW against B0's 57.29 mW. Grade B1 has +26.4 ps of setup at
-SS against the grade's +26.8 ps, because the clock arrival that sets its
-input budget rose by 0.4 ps, and the grade's hold (+8.5 ps) and IR drop; its
-power is 64.80 mW against the grade's 64.87 mW.
+are those of the start layouts. In sign-off run 16 B1 has the setup, hold
+and IR drop of B0, which are +65.9 ps at SS and +1.9 ps at FF in func and
+shift, and 1.07% of VDD and 1.15% of VSS. Its power is 57.80 mW against
+B0's 57.83 mW. Grade B1 has the grade's setup (+22.9 ps at SS), hold
+(+4.7 ps at FF) and IR drop (1.19% of VDD and 1.28% of VSS), and its power
+is 64.19 mW against the grade's 64.25 mW.
 
 Taking C0 in B1's place
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -628,10 +623,10 @@ place as the grade takes A0's (Taking the grade in A0's place). Every port
 behaves as on B1, cycle for cycle. Software written for B1 runs on C0
 unchanged, with B1's bounds on late sub-acknowledgments.
 
-The figures below come from the sign-off of C0 on the layout that
-``make gds-c0`` builds (run record of release 1.5) and from
-``make check-clock-tree-c0``; B1's come from sign-off run 14. The arrivals
-are the sign-off's mean ``clk`` arrival at the port registers.
+The figures below come from sign-off run 16 on the B1 and C0 layouts, and
+the clock-tree figures from ``make check-clock-tree-c0`` and, for B1, which
+has A0's tree, from ``make check-clock-tree``. The arrivals are the
+sign-off's mean ``clk`` arrival at the port registers.
 
 .. list-table::
    :header-rows: 1
@@ -642,34 +637,34 @@ are the sign-off's mean ``clk`` arrival at the port registers.
      - C0
      - what the chip changes
    * - power, typical corner, workload
-     - 57.26 mW, 42.1 mW of it the macros
-     - 52.74 mW, 42.1 mW of it the macros
-     - the supply budget, 4.52 mW less
+     - 57.80 mW, 42.1 mW of it the macros
+     - 53.25 mW, 42.1 mW of it the macros
+     - the supply budget, 4.55 mW less
    * - static IR drop, same M8 straps and sources
-     - 1.07% VDD, 1.14% VSS (8.0 mV)
-     - 1.04% VDD (7.3 mV), 1.13% VSS (7.9 mV)
+     - 1.07% VDD (7.46 mV), 1.15% VSS (8.05 mV)
+     - 1.06% VDD (7.42 mV), 1.15% VSS (8.05 mV)
      - nothing
    * - setup at SS, hold at FF (func)
-     - +42.4 ps, +2.9 ps
-     - +27.3 ps, +5.9 ps
+     - +65.9 ps, +1.9 ps
+     - +47.1 ps, +6.2 ps
      - nothing
    * - mean ``clk`` arrival at the port registers, SS / TT / FF
-     - 285.6 / 201.0 / 154.2 ps
-     - 337.8 / 230.7 / 171.6 ps
-     - the neighbours' port registers are balanced 52.2 / 29.7 / 17.4 ps
+     - 304.1 / 215.1 / 165.4 ps
+     - 345.2 / 237.9 / 178.2 ps
+     - the neighbours' port registers are balanced 41.1 / 22.9 / 12.8 ps
        later
    * - ``clk`` insertion delay over all sinks, SS / TT / FF
-     - 286 to 329 / 200 to 231 / 151 to 179 ps
-     - 342 to 391 / 229 to 271 / 167 to 206 ps
+     - 311 to 351 / 217 to 249 / 165 to 193 ps
+     - 350 to 397 / 239 to 273 / 176 to 204 ps
      - the chip's clock balance moves by the difference
    * - ``clk`` skew over all sinks, SS / TT / FF
-     - 43 / 31 / 28 ps
-     - 48 / 42 / 39 ps
+     - 40 / 32 / 29 ps
+     - 47 / 34 / 29 ps
      - nothing
    * - mean ``ref_clk`` arrival, SS / TT / FF
-     - 45.2 / 31.1 / 23.4 ps
-     - 50.4 / 34.5 / 26.1 ps
-     - nothing beyond 5.2 ps
+     - 38.6 / 26.6 / 20.1 ps
+     - 45.0 / 30.9 / 23.3 ps
+     - nothing beyond 6.5 ps
    * - timing models and constraints
      - ``build/handoff/b1``
      - ``build/handoff/c0``
@@ -696,21 +691,21 @@ them is an estimate:
    :widths: 34 22 44
 
    * - figure
-     - run 7
+     - run 16
      - what rests on the typical-only view
    * - setup and hold on paths through a macro
      - no path misses
      - macro clock-to-output, setup and hold, derated 10% both ways at every
        corner
    * - clock skew over all sinks
-     - 43 ps at SS
+     - 40 ps at SS
      - the macro clock pins' load
    * - power, typical corner, workload
-     - 57.2 mW
+     - 57.9 mW
      - 42.1 mW from the specification's 2 mW a macro (3 mW for a 256 x 128),
        with the views' own placeholder power left out
    * - static IR drop
-     - 1.07% VDD, 1.14% VSS
+     - 1.07% VDD, 1.15% VSS
      - the macro currents of the power figure, which are largest at the
        egress FIFO regfiles
    * - DRC, LVS and the layer comparison

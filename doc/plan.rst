@@ -828,11 +828,13 @@ Stepping B1
 
 Stepping B1 is stepping B0 with the allocator of Ring and lap, whose head
 moves at most one entry a cycle. It is a metal-only respin of the routed B0
-database. Grade B1 carries the same change on the grade's routed database of
-release 1.2 (1.0 GHz grade). A0, B0 and the grade stay as released, byte for
-byte. Each respin keeps the rules of Stepping B0: at most 30 gates, all taken
-from the layout's spare cells, no cell added, removed, resized or moved, the
-front-end layers and M1 identical, and V1 and above free to change.
+database. Grade B1 carries the same change on the grade's routed database
+(1.0 GHz grade). A0, B0 and the grade keep the allocator of A0, which passes
+a live head and takes the entry after it in the same cycle (Yelm-RPE design
+review, DR-30). Each respin keeps the rules of Stepping B0: at most 30 gates,
+all taken from the layout's spare cells, no cell added, removed, resized or
+moved, the front-end layers and M1 identical, and V1 and above free to
+change.
 
 The allocator of A0 already holds every signal that the new rule reads, so
 the change is one of wiring alone. On each layout 24 input pins move, and no
@@ -1005,8 +1007,9 @@ A0 (Test, scan and spares).
 
 Of the flow, only the settings differ from A0 (``flow/settings_1g.tcl``).
 The macro clock buffers join the nets one level above the leaves after the
-tree is built, so the grade's tree is built to a 40 ps slew aim (A0 45 ps)
-with at most 30 um between its cells. A delay cell at a macro's address pins
+tree is built, so the grade's tree uses BUFx8 and BUFx12f alone (A0's list
+also has BUFx4), with at most 30 um between its cells, and each driver of a macro
+buffer's input net is a BUFx12f. A delay cell at a macro's address pins
 can drive both macros of a way, so slew is repaired again after hold repair
 and in the ECO stage, and the ECO stage repairs hold below 5 ps rather than
 below 0. The shared flow scripts take these as settings that A0 and B0 do not
@@ -1014,13 +1017,15 @@ set. The run record of the grade's first full pass gives the reports behind
 each. The grade's targets are ``make synth-1g``,
 ``make place-1g``, ``make gds-1g``, ``make early-1g``,
 ``make first-timing-1g``, ``make timing-groups-1g`` and ``make sim-1g``.
-``make signoff`` builds and signs off A0, B0 and the grade, and its rebuild
-check (``scripts/release_digest.py``) compares all three with the netlists and
-DEF of release 1.2.
+Every layout, the grade's included, is built from the RTL with the rotating
+search of the join tracker (Join tracker). ``make signoff`` builds and signs
+off all six layouts, and its rebuild check (``make check-rebuild``) fails
+unless the netlists and final DEF of all six equal the digests that
+``signoff/layouts.sha256`` records.
 
-The grade's RTL is frozen at commit 4dc40ac with S = 198.45 um and a
-die of 39,382 um2, and a later RTL change needs a reason from a report, a
-review or a failing test.
+The grade's RTL is the B0 RTL with no patch of its own, and its outline has
+S = 198.45 um and a die of 39,382 um2. A patch of the grade's own needs a
+reason from a report, a review or a failing test.
 
 Test, scan and spares
 ---------------------

@@ -95,8 +95,8 @@ fill in place:
      - change
    * - ``respin_b1.tcl``, on B0's final database
      - ``allocator_b0.tcl``
-     - 24 pins: 3 in the ready and step logic, 20 of the ten message ID
-       multiplexers and 1 of the lap carry; no spare cell
+     - 24 pins: 3 in the ready and step logic, 20 of the message ID
+       multiplexers of the ten bits and 1 of the lap carry; no spare cell
    * - ``respin_1g_b1.tcl``, on the grade's final database
      - ``allocator_1g.tcl``
      - 24 pins in the same roles; no spare cell
