@@ -470,3 +470,47 @@ counts global-route edges over the adjusted capacity.
      - as run 15
      - 0
      - as run 15
+   * - the locked bench on the RTL of 856be27, ``+test=backpressure``
+     - ``completion_order.rst``
+     - bench: the completion test under load fails at 1.111 and 1.000 ns
+       (tag 207 not done in 5,000 cycles, 1,784 completions taken)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - C0 and grade, first layout passes of the rotating backlog search
+     - ``completion_order.rst``
+     - GDS; both fail the clock tree check (C0 404 ps and 65.5 ps, the grade
+       433 ps, 58 ps of skew and 77.7 ps)
+     - 0 (flow, C0 +37.7, grade +28.5)
+     - 0
+     - flow, C0 +16.3, grade +16.4
+     - 0
+     - 0
+     - C0 17,099, grade 17,243 at synthesis
+   * - grade clock tree trials, four passes to the ECO stage
+     - ``completion_order.rst``
+     - ECO stage and the clock tree check; one of four meets the 400 ps
+       insertion target
+     - 0 (flow, worst +1.3 to +22.9)
+     - 0
+     - flow, +7.2 to +17.1
+     - 0
+     - not run
+     - as the grade's first pass
+   * - sign-off run 16, the command on the six layouts of commit 1bb6ce0
+       in one build folder
+     - ``completion_order.rst``
+     - GDS, full sign-off, PASS: A0 29, B0 29, grade 29, B1 30, grade B1
+       30, C0 29 checks; every project check, C0's unit proofs, the
+       hand-off and the regression passed, and a clean checkout rebuilt the
+       six layouts to the digests of ``signoff/layouts.sha256``
+     - 0 (worst A0 +65.3, B0 and B1 +65.9, grade +22.9 ps, grade B1
+       +22.9 ps, C0 +47.1)
+     - 0
+     - A0, B0 and B1 +1.9, grade +4.7 ps, grade B1 +4.7 ps, C0 +6.2 at FF
+     - 0
+     - 0
+     - A0 17,233, C0 17,099, grade 17,243 at synthesis
