@@ -14,83 +14,83 @@ with its own spare cells. Stepping B1 and grade B1 are metal-only respins of
 the routed B0 and grade layouts that correct the replica table's allocator,
 so that the bound on a late sub-acknowledgment holds whatever is live.
 Stepping C0 is a new layout of the 900 MHz block with B1's function that
-clock-gates the flop banks B1 clocks without need, and draws 52.7 mW against
-B1's 57.3 mW. Release 1.5 holds all six layouts.
+clock-gates the flop banks B1 clocks without need, and draws 53.3 mW against
+B1's 57.8 mW. Every layout is built from RTL whose join tracker passes done
+writes in rotating tag order (design review, DR-37). Release 1.5 holds the six
+layouts as they were before that change.
 
 ![Routed layout](runs/layout.png)
 
 ## Targets and results
 
-The figures below come from sign-off run 15, `make signoff` on a clean
-checkout of the release 1.5 commit b69f933, and from the project's own checks
-that the same command ran on those layouts (`runs/release_1.5.rst`). The B0
-layout is built in the same run from the A0 database (`runs/b0_respin.rst`),
-the grade's layout by its own flow (`runs/grade_first_pass.rst`), and B1 and
-grade B1 from the B0 and grade databases (`runs/b1_respin.rst`), and C0 by
-its own flow (`runs/c0_layout.rst`); where the
-grade's limit differs from A0's it is given in its column. The netlists and
-DEF of A0, B0 and the grade equal those of release 1.2 byte for byte, those
-of B1 and grade B1 equal release 1.4's, and run 15 recorded the same figures
-as run 14 for all five. Setup is at SS (0.63 V, 100 C) and hold at FF, both
-with extracted parasitics and 5% OCV. Figures that involve the macros rest on
-their typical-only views and on the specification's macro power, so they are
-estimates. C0's layout in run 15 equals that of its first sign-off run on
-commit 6c52d25 byte for byte, with the same recorded figures, and the clock
-and hold-cell figures of its column come from the project's checks of that
-layout (`runs/c0_layout.rst`).
+The figures below come from sign-off run 16, the sign-off command on each of
+the six layouts built from commit 1bb6ce0 in one build folder, and from the
+project's own checks that `make signoff` runs, on the same layouts
+(`runs/completion_order.rst`). A clean checkout of commit 88280c3, which
+adds only the digest file to 1bb6ce0, rebuilds all six to the same netlists
+and DEF, as the rebuild check against `signoff/layouts.sha256` shows. `make signoff` itself was not run in one
+piece on a clean checkout after the change. The B0 layout is built from the
+A0 database (`runs/b0_respin.rst`), B1 and grade B1 from the B0 and grade
+databases (`runs/b1_respin.rst`), and the grade and C0 by flows of their own
+(`runs/grade_first_pass.rst`, `runs/c0_layout.rst`). Where the grade's limit
+differs from A0's it is given in its column. Setup is at SS (0.63 V, 100 C)
+and hold at FF, both with extracted parasitics and 5% OCV. Figures that
+involve the macros rest on their typical-only views and on the
+specification's macro power, so they are estimates.
 
-| target | limit | A0 (run 15) | B0 (run 15) | B1 (run 15) | C0 (run 15) |
+| target | limit | A0 (run 16) | B0 (run 16) | B1 (run 16) | C0 (run 16) |
 | --- | --- | --- | --- | --- | --- |
-| verdict of the sign-off command | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 | PASS, 29 checks (frozen with its listed exception, see below); release run PASS, 30 | PASS, 30 checks (frozen against B0 with its listed exception); release run PASS, 31 | PASS, 29 checks (no frozen start: a layout of its own), the power goal met; release run PASS, 30 |
-| setup, func, SS | 900 MHz (1.111 ns) | +42.3 ps | +42.4 ps | +42.4 ps | +27.3 ps |
-| hold, FF, func and shift | 0 | +2.9 ps | +2.9 ps | +2.9 ps | +5.9 ps |
-| setup, shift (100 MHz), SS | 0 | +769.3 ps | +769.3 ps | +769.3 ps | +861.4 ps |
-| static IR drop, each rail | 3% | 1.07% VDD, 1.14% VSS (8.0 mV) | 1.07% VDD, 1.14% VSS (8.0 mV) | 1.07% VDD, 1.14% VSS (8.0 mV) | 1.04% VDD, 1.13% VSS (7.9 mV) |
-| power, typical corner, workload | none set; at most 55.5 mW for C0 | 57.3 mW, 42.1 mW of it the macros | 57.3 mW, 42.1 mW of it the macros | 57.3 mW, 42.1 mW of it the macros | 52.7 mW, 42.1 mW of it the macros |
-| placed cells | about 50,000 (estimate), 100,000 at most | 49,697, of them 3,295 hold cells | 49,697, no cell added, removed, resized or moved | 49,697, no cell added, removed, resized or moved against B0 | 49,397, of them 4,058 hold cells |
-| SLVT share | 28% of cells | 2.8% | 2.8% | 2.8% | 1.4% |
-| utilization of the L-shaped core | 53% at synthesis | 53.3% at synthesis, 59.2% routed | the same | the same | 53.0% at synthesis, 58.9% routed |
+| verdict of the sign-off command | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks (frozen with its listed exception, see below) | PASS, 30 checks (frozen against B0 with its listed exception) | PASS, 29 checks (no frozen start: a layout of its own), the power goal met |
+| setup, func, SS | 900 MHz (1.111 ns) | +65.3 ps | +65.9 ps | +65.9 ps | +47.1 ps |
+| hold, FF, func and shift | 0 | +1.9 ps | +1.9 ps | +1.9 ps | +6.2 ps |
+| setup, shift (100 MHz), SS | 0 | +764.0 ps | +764.0 ps | +764.0 ps | +859.4 ps |
+| static IR drop, each rail | 3% | 1.07% VDD, 1.15% VSS (8.1 mV) | 1.07% VDD, 1.15% VSS (8.0 mV) | 1.07% VDD, 1.15% VSS (8.0 mV) | 1.06% VDD, 1.15% VSS (8.1 mV) |
+| power, typical corner, workload | none set; at most 55.5 mW for C0 | 57.9 mW, 42.1 mW of it the macros | 57.8 mW, 42.1 mW of it the macros | 57.8 mW, 42.1 mW of it the macros | 53.3 mW, 42.1 mW of it the macros |
+| placed cells | about 50,000 (estimate), 100,000 at most | 50,502, of them 3,429 hold cells | 50,502, no cell added, removed, resized or moved | 50,502, no cell added, removed, resized or moved against B0 | 50,522, of them 4,736 hold cells |
+| SLVT share | 28% of cells | 2.3% | 2.3% | 2.3% | 1.3% |
+| utilization of the L-shaped core | 53% at synthesis | 53.5% at synthesis, 59.7% routed | the same | the same | 53.1% at synthesis, 59.6% routed |
 | die | at most 39,383 um2 | 39,382 um2 (198.45 um square) | the same outline | the same outline | 39,382 um2, A0's outline |
-| spare cells | 2 to 3% of instances, within about 15 um | 1,316 in 94 clusters, 2.65%, every free row within 13.5 um | 16 taken by the epoch change, 11 by the sticky bit (at most 30 each) | none taken by the allocator change (0 of 30); B0's 27 stay used | 1,176 in 84 clusters, 2.38%, every free row within 14.4 um, none used |
+| spare cells | 2 to 3% of instances, within about 15 um | 1,316 in 94 clusters, 2.61%, every free row within 13.7 um | 16 taken by the epoch change, 11 by the sticky bit (at most 30 each) | none taken by the allocator change (0 of 30); B0's 27 stay used | 1,176 in 84 clusters, 2.33%, every free row within 14.3 um, none used |
 | abstract and timing-model pins against A0 | the grade takes A0's place | the reference | the same abstract | the same abstract | equal by the drop-in check: 756 pins, 14 blockage shapes, supply pins, pins of 6 of 6 models |
-| M1 and the layers below it | identical in A0 and B0 |  | identical by the layer comparison; the frozen check passes with 58 nets excepted, whose only M1 difference is V1 vias | identical to A0 by the layer comparison; the frozen check against B0 passes with 19 nets excepted | does not apply: a layout of its own |
-| clock insertion delay, all sinks, SS | 400 ps | 286 to 329 ps | the same tree | the same tree | 342 to 391 ps |
-| clock skew, all sinks with the macros | 55 ps at each corner | 43 ps at SS, 31 ps at TT, 28 ps at FF | the same tree | the same tree | 48 ps at SS, 42 ps at TT, 39 ps at FF |
-| clock-tree slew, every pin, corner and mode | 60 ps | 53.4 ps at SS | the same tree | the same tree | 56.6 ps at SS |
-| port registers from the mean arrival | 5% of the period | 17.6 ps | 17.5 ps | 17.5 ps | 21.5 ps |
+| M1 and the layers below it | identical in A0 and B0 |  | identical by the layer comparison; the frozen check passes with 58 nets excepted, whose only M1 difference is V1 vias | identical to A0 by the layer comparison; the frozen check against B0 passes with 18 nets excepted | does not apply: a layout of its own |
+| clock insertion delay, all sinks, SS | 400 ps | 311 to 351 ps | the same tree | the same tree | 350 to 397 ps |
+| clock skew, all sinks with the macros | 55 ps at each corner | 40 ps at SS, 32 ps at TT, 29 ps at FF | the same tree | the same tree | 47 ps at SS, 34 ps at TT, 29 ps at FF |
+| clock-tree slew, every pin, corner and mode | 60 ps | 53.5 ps at SS | the same tree | the same tree | 59.7 ps at SS |
+| port registers from the mean arrival | 5% of the period | 17.7 ps | 17.7 ps | 17.7 ps | 17.5 ps |
 | DRC and router | no marker beyond a stock block's | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
 | scan | 16 chains shift on the final netlist | all 16 | all 16 | all 16 | all 16 |
 | control outputs after reset | none unknown | none, on the RTL and the final netlist | none, on the B0 RTL and netlist | none, on the B1 RTL and netlist | none, on the C0 RTL and netlist |
 | equivalence with the RTL | proved | proved | proved, in the sign-off and by the project's two-step proof | proved, in the sign-off against B0's synthesis with the same pin moves, and by the project's two-step proof | proved, in the sign-off against the fresh synthesis of the C0 RTL; each changed unit proved equal to B1's by the unit proofs |
 | hit and completion latency | 12 and 6 cycles | 9 and 5 cycles | 9 and 5 cycles | 9 and 5 cycles | 9 and 5 cycles |
 | throughput | 1,000 headers and acknowledgments per 1,000 cycles | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches | 100% of lines, 99.6% of branches |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | bench regression | every run passes | random and phase, seeds 1 to 50, the 12 listed runs and the late-acknowledgment run, at 1.111 and 1.000 ns: 226 of 226, and the listed miss failing as listed at both periods | the same on the B0 RTL: 226 of 226, listed miss as listed | random and phase, seeds 1 to 50, the 12 listed runs, the late-acknowledgment run and the three late runs under loss, at 1.111 and 1.000 ns on the B1 RTL: 232 of 232 | B1's runs on the C0 RTL at 1.111 and 1.000 ns: 232 of 232 |
+| completion of a done write under load | behind at most JOIN_ENTRIES + 3 others | tag 207 after 1,683 cycles, 153 completions ahead (1,747 and 152 at 1.000 ns) | 1,506 cycles, 141 ahead (1,556 and 146) | 1,506 cycles, 141 ahead (1,556 and 146) | 1,506 cycles, 141 ahead (1,556 and 146) |
 | planted faults of the acknowledgment match | each caught | 3 of 3 | none entered | 3 of 3, and the restored allocator caught by the late run under loss | 3 of 3, the restored allocator caught by the late run under loss, and a gate that drops a load case caught by the unit proof |
 | late sub-acknowledgment bound | 580 us (A0, B0), 520 us (grade) | held while every acknowledgment returns (copies dropped at 580.0 and 579.1 us, alias at 582.5 us); fails with losses, see Status | the same | held with losses: copies dropped at 580.0 and 579.1 us, alias at 582.5 us, every lap at least 1,024 cycles with 1 in 10,000, 1 in 1,500 lost and 297 entries held live | held with losses, as B1 |
 
 The 1.0 GHz grade and grade B1:
 
-| target | limit | 1.0 GHz grade (run 15) | grade B1 (run 15) |
+| target | limit | 1.0 GHz grade (run 16) | grade B1 (run 16) |
 | --- | --- | --- | --- |
-| verdict of the sign-off command | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 | PASS, 30 checks (frozen against the grade with its listed exception); release run PASS, 31 |
-| setup, func, SS | 900 MHz (1.111 ns) | +26.8 ps at 1.0 GHz (1.000 ns) | +26.4 ps at 1.0 GHz (1.000 ns) |
-| hold, FF, func and shift | 0 | +8.5 ps | +8.5 ps |
-| setup, shift (100 MHz), SS | 0 | +862.6 ps | +862.6 ps |
+| verdict of the sign-off command | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks (frozen against the grade with its listed exception) |
+| setup, func, SS | 900 MHz (1.111 ns) | +22.9 ps at 1.0 GHz (1.000 ns) | +22.9 ps at 1.0 GHz (1.000 ns) |
+| hold, FF, func and shift | 0 | +4.7 ps | +4.7 ps |
+| setup, shift (100 MHz), SS | 0 | +856.9 ps | +856.9 ps |
 | static IR drop, each rail | 3% | 1.19% VDD, 1.28% VSS (9.0 mV), macros at 2.23 and 3.34 mW | 1.19% VDD, 1.28% VSS (9.0 mV), as the grade |
-| power, typical corner, workload | none set | 64.9 mW at 1.0 GHz, 46.9 mW of it the macros | 64.8 mW at 1.0 GHz, 46.9 mW of it the macros |
-| placed cells | about 50,000 (estimate), 100,000 at most | 49,968 | 49,968, no cell added, removed, resized or moved against the grade |
-| SLVT share | 28% of cells | 8.9% | 8.9% |
-| utilization of the L-shaped core | 53% at synthesis | 53.4% at synthesis, 59.7% routed | the same as the grade |
+| power, typical corner, workload | none set | 64.3 mW at 1.0 GHz, 46.9 mW of it the macros | 64.2 mW at 1.0 GHz, 46.9 mW of it the macros |
+| placed cells | about 50,000 (estimate), 100,000 at most | 50,510, of them 3,710 hold cells | 50,510, no cell added, removed, resized or moved against the grade |
+| SLVT share | 28% of cells | 6.9% | 6.9% |
+| utilization of the L-shaped core | 53% at synthesis | 53.5% at synthesis, 59.6% routed | the same as the grade |
 | die | at most 39,383 um2 | 39,382 um2, A0's outline, held by the grade's locked die goal | the grade's outline |
-| spare cells | 2 to 3% of instances, within about 15 um | 1,176 in 84 clusters, 2.35%, every free row within 14.3 um | none taken by the allocator change (0 of 30) |
+| spare cells | 2 to 3% of instances, within about 15 um | 1,316 in 94 clusters, 2.61%, every free row within 13.7 um | none taken by the allocator change (0 of 30) |
 | abstract and timing-model pins against A0 | the grade takes A0's place | equal by the drop-in check: 756 pins, 14 blockage shapes, supply pins, pins of 6 of 6 models | equal by the drop-in check, as the grade |
-| M1 and the layers below it | identical in A0 and B0 | does not apply: a layout of its own | identical to the grade by the layer comparison; the frozen check against the grade passes with 19 nets excepted |
-| clock insertion delay, all sinks, SS | 400 ps | 357 to 394 ps | the grade's tree |
-| clock skew, all sinks with the macros | 55 ps at each corner | 36 ps at SS, 28 ps at TT, 24 ps at FF | the grade's tree |
-| clock-tree slew, every pin, corner and mode | 60 ps | 55.0 ps at SS | the grade's tree |
-| port registers from the mean arrival | 5% of the period | 15.3 ps | 15.3 ps |
+| M1 and the layers below it | identical in A0 and B0 | does not apply: a layout of its own | identical to the grade by the layer comparison; the frozen check against the grade passes with 18 nets excepted |
+| clock insertion delay, all sinks, SS | 400 ps | 351 to 395 ps | the grade's tree |
+| clock skew, all sinks with the macros | 55 ps at each corner | 44 ps at SS, 32 ps at TT, 25 ps at FF | the grade's tree |
+| clock-tree slew, every pin, corner and mode | 60 ps | 54.3 ps at SS | the grade's tree |
+| port registers from the mean arrival | 5% of the period | 15.4 ps | 15.4 ps |
 | DRC and router | no marker beyond a stock block's | 0 and 0 | 0 and 0 |
 | scan | 16 chains shift on the final netlist | all 16 | all 16 |
 | control outputs after reset | none unknown | none, on the grade's RTL and netlist | none, on the B1 RTL and the grade B1 netlist |
@@ -100,29 +100,36 @@ The 1.0 GHz grade and grade B1:
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | bench regression | every run passes | the same on the grade's RTL: 226 of 226, listed miss as listed | the same B1 RTL at 1.000 ns (in the B1 column) |
+| completion of a done write under load | behind at most JOIN_ENTRIES + 3 others | 1,556 cycles at 1.000 ns, 146 completions ahead | as B1 at 1.000 ns |
 | planted faults of the acknowledgment match | each caught | 3 of 3 | 3 of 3, and the restored allocator caught by the late run under loss |
 | late sub-acknowledgment bound | 580 us (A0, B0), 520 us (grade) | held while every acknowledgment returns (520.0 and 519.2 us, alias at 524.3 us); fails with losses | held with losses: 520.0 and 519.2 us, alias at 524.3 us, every lap at least 1,024 cycles |
 
 ## Status
 
-Release 1.5 is commit b69f933. The steppings A0, B0, B1 and C0, the 1.0
-GHz grade and grade B1 are signed off at the requirements' targets, C0 also
-at its power goal: in sign-off run 15, `make signoff` on a clean checkout of
-b69f933, the command gave `SIGNOFF PASS yelm_rpe: 29 passed`, `SIGNOFF PASS
-yelm_rpe_b0: 29 passed`, `SIGNOFF PASS yelm_rpe_1g: 29 passed`, `SIGNOFF PASS
-yelm_rpe_b1: 30 passed`, `SIGNOFF PASS yelm_rpe_1g_b1: 30 passed` and
-`SIGNOFF PASS yelm_rpe_c0: 29 passed`, the project's own checks of all six
-and C0's unit proofs passed on the same layouts, the rebuild check found A0,
-B0 and the grade equal to release 1.2, B1 and grade B1 to release 1.4 and C0
-to the digests of release 1.5, and the many-seed regression passed 1,142
-runs with its 6 listed misses failing as listed. The release runs of the
-command on the six configurations of b69f933, on run 15's layouts, gave
-`SIGNOFF PASS yelm_rpe: 30 passed`,
-`SIGNOFF PASS yelm_rpe_b0: 30 passed`, `SIGNOFF PASS yelm_rpe_1g: 30
-passed`, `SIGNOFF PASS yelm_rpe_b1: 31 passed`, `SIGNOFF PASS
-yelm_rpe_1g_b1: 31 passed` and `SIGNOFF PASS yelm_rpe_c0: 30 passed` (`runs/release_1.5.rst`, with the wall time of each step).
-The block is one flat level, so flat timing across a hierarchy does not
-arise.
+The steppings A0, B0, B1 and C0, the 1.0 GHz grade and grade B1 are signed
+off by the command at the requirements' targets, C0 also at its power goal,
+on the layouts built from commit 1bb6ce0. In sign-off run 16 the command gave
+`SIGNOFF PASS yelm_rpe: 29 passed`, `SIGNOFF PASS yelm_rpe_b0: 29 passed`, `SIGNOFF PASS yelm_rpe_1g: 29 passed`,
+`SIGNOFF PASS yelm_rpe_b1: 30 passed`, `SIGNOFF PASS yelm_rpe_1g_b1: 30 passed` and `SIGNOFF PASS
+yelm_rpe_c0: 29 passed`, and the project's own checks of all six and C0's
+unit proofs passed on the same layouts (`runs/completion_order.rst`). The
+regression passed 1,142 runs with its 6 listed misses failing as listed.
+A clean checkout of commit 88280c3 rebuilt all six layouts to the digests of
+`signoff/layouts.sha256`, and the landing checks passed on another (22 of
+22). `make signoff` was not run in one piece on a clean checkout
+after the change, so the steps were run one by one in that build folder. No
+release has been cut from these layouts. Release 1.5 (commit b69f933,
+`runs/release_1.5.rst`) holds the six layouts from before the change. The
+block is one flat level, so flat timing across a hierarchy does not arise.
+
+Every stepping carries the rotating backlog search of the join tracker
+(DR-37, `doc/plan.rst`, Join tracker). A write whose messages are all
+acknowledged or timed out completes behind at most JOIN_ENTRIES + 3 other
+completions, whatever new writes arrive (`doc/interface.rst`, Completion).
+The change added 502 cells to A0's synthesis, and A0, the grade and C0 were
+laid out again. B0 is again the two respin scripts on the routed A0 database,
+and B1 and grade B1 the allocator respin on the routed B0 and grade
+databases, with pin tables that name the cells of the new netlists.
 
 Release 1.4 (commit 7e15457, `runs/release_1.4.rst`) added stepping B1 and
 grade B1. They correct the allocator fault
@@ -132,14 +139,14 @@ of its own, so a lap takes at least 1,024 cycles whatever is live, and each
 live entry passed costs one header cycle while a header waits
 (`doc/interface.rst`, Stepping B1). Each respin moves 24 input pins, takes
 no spare cell, and adds, removes, resizes or moves no cell
-(`runs/b1_respin.rst`). The bench predicts B1 with `+stepping=b1`, and its
-late runs under loss pass on the B1 RTL at both periods, with every lap at
-least 1,024 cycles and the copies at the bound dropped (`runs/b1_bench.rst`).
-A0, B0 and the grade are unchanged.
+(`runs/b1_respin.rst`, and `runs/completion_order.rst` for the present
+tables). The bench predicts B1 with `+stepping=b1`, and its late runs under
+loss pass on the B1 RTL at both periods, with every lap at least 1,024
+cycles and the copies at the bound dropped (`runs/b1_bench.rst`).
 
-A0 is frozen at commit 234f3fd. `make gds` builds its database from the
-committed RTL, constraints and flow (`build/flow/final/yelm_rpe.odb`), and
-that database is the start of the B0 respin. Stepping B0 is made from it by
+`make gds` builds A0's database from the committed RTL, constraints and flow
+(`build/flow/final/yelm_rpe.odb`), and that database is the start of the B0
+respin. A0's RTL last changed at commit 665d4f8, the rotating backlog search. Stepping B0 is made from it by
 the two respin scripts in `eco/`, which take 16 and 11 spare cells and add,
 remove, resize or move no cell.
 
@@ -157,7 +164,8 @@ layer below it are identical in A0 and B0; both of these checks are seen to
 fail on a bad case.
 
 B1 and grade B1 are frozen against B0's and the grade's final layouts in the
-same way, each with the 19 nets of its allocator change excepted, and their
+same way, with the 18 nets of B1's allocator change and the 18 of grade
+B1's excepted, and their
 layer comparisons with A0 and with the grade show M1 and every layer below
 it identical. The sign-off compares each final netlist with a reference
 netlist that is not a fresh synthesis, stated here plainly: it is B0's (or
@@ -177,18 +185,16 @@ own settings (`flow/settings_c0.tcl`). A breakdown of B1's power from the
 sign-off's own activity chose the levers: 3,309 flops that B1 clocks in every
 cycle although their bits change a few at a time, gated in 141 groups, each
 gate with `scan_en` as its test enable (`runs/c0_power_plan.rst`). C0's
-sign-off gave `SIGNOFF PASS yelm_rpe_c0: 29 passed` with 52.74 mW, 4.52 mW below B1: the gated
-flops gave 3.35 mW, the clock tree 1.12 mW (`runs/c0_layout.rst`). Each
+sign-off in run 16 gave `SIGNOFF PASS yelm_rpe_c0: 29 passed` with 53.25 mW,
+4.55 mW below B1's 57.80 mW. Each
 changed unit is proven equal to B1's, cycle by cycle at its outputs with its
 registers matched (`make c0-proofs`, `runs/c0_proofs.rst`), C0 passes the
 drop-in check against A0, and `doc/integration.rst` (Taking C0 in B1's place)
-gives what a chip changes: the supply budget and a clock balance 52 ps later
-at SS.
+gives what a chip changes: the supply budget and a later clock balance.
 
 Open, and not judged by any check, stated plainly:
 
-- DR-30 stays open on A0, B0 and the grade, which are released byte for
-  byte: their allocator passes a live entry and takes the next one in the
+- DR-30 stays open on A0, B0 and the grade, whose allocator is A0's: it passes a live entry and takes the next one in the
   same cycle, so while messages wait for their timeout a lap takes fewer
   than 1,024 cycles and the bounds of 580 us and 520 us on a late
   sub-acknowledgment do not hold. With one sub-acknowledgment in 10,000 lost,
@@ -201,9 +207,9 @@ Open, and not judged by any check, stated plainly:
   passes, where B0 and the grade pass one at no cost: 985.7 headers per
   1,000 cycles at 1.111 ns with one sub-acknowledgment in 10,000 lost, and
   709.96 with 297 entries held live (`runs/b1_bench.rst`).
-- Five inverters are left driving no load by the B1 respins (two on B1,
-  three on grade B1), because every pin on their outputs moved; a metal-only
-  change can't remove them (`runs/b1_respin.rst`).
+- Two inverters are left driving no load by the B1 respins, one on B1 and
+  one on grade B1, because every pin on their outputs moved; a metal-only
+  change can't remove them (`runs/completion_order.rst`).
 - The ID register reads the same on B1 as on B0, and on grade B1 as on the
   grade. The block does not show its stepping; a chip tells them apart by
   its own revision identification.
@@ -215,20 +221,25 @@ Open, and not judged by any check, stated plainly:
   the specification's macro power, and are estimates.
 - The grade's timing-group figures (`make timing-groups-1g`) come from the
   flow's timer on the grade's extraction, not from the sign-off's.
-- Hold is met with +2.9 ps at FF on A0, B0 and B1, because the ECO stage
-  repairs only where its extraction shows a miss; the grade and grade B1 have
-  +8.5 ps.
-- The landing checks took 18 min 40 s on a clean clone of add7c2e and
-  27 min 8 s on one of 37adef3, against the 20 minute aim, with every step
-  slower in the second run for a cause not found (`runs/release_1.5.rst`).
+- Hold is met with +1.9 ps at FF on A0, B0 and B1, because the ECO stage
+  repairs only where its extraction shows a miss; the grade and grade B1
+  have +4.7 ps.
+- The landing checks are over their 20 minute aim when the machine is busy.
+  They took 18 min 40 s on a clean clone of add7c2e and 27 min 8 s on one of
+  37adef3 (`runs/release_1.5.rst`). On a clean clone of 88280c3 they took
+  45 min 24 s while two sign-off runs shared the machine, 30 min of it the
+  sign-off of lock, design, bench, coverage and mutants
+  (`runs/completion_order.rst`).
 - The hand-off's bad cases (`make handoff-bad`) are planted in the folders
   of A0, B1, the grade and grade B1, and none in C0's.
-- C0 has 4,058 hold cells against A0's 3,295: 1,770 at macro inputs, which
-  no clock plan clocks early, and 340 on paths that end at the new gates;
-  the scan chains were not reordered by clock leaf.
-- C0's clock tree is 342 to 391 ps at SS against the 400 ps target, with
-  48 ps of skew against 55, and its worst clock slew is 56.6 ps against 60.
-  Its setup at SS is +27.3 ps, against B1's +42.4.
+- C0 has 4,736 hold cells against A0's 3,429: 1,949 at macro inputs, which
+  no clock plan clocks early, against A0's 1,605, and 931 on scan links
+  against A0's 484. The scan chains were not reordered by clock leaf.
+- The clock trees of C0 and the grade meet their targets with little room.
+  C0's reaches 397 ps at SS against the 400 ps target, with 47 ps of skew
+  against 55, and its worst clock slew is 59.7 ps against 60. The grade's
+  reaches 395 ps. Each came from a change after its first pass failed the
+  clock tree check (`runs/completion_order.rst`).
 - C0's unit proofs hold `scan_en` low and model each clock gate as a load
   enable of flops on `clk`, which the sign-off's timing of the enables makes
   exact; the shift mode is covered by the scan shift check alone.
@@ -244,15 +255,19 @@ any change, failed at 520 endpoints in 27 groups (`runs/first_timing_1g.rst`).
 The grade's own synthesis, placement and repair at 1.000 ns met every one of
 them with no RTL change, and its third pass to GDS gave `SIGNOFF PASS
 yelm_rpe_1g: 28 passed` after two changes of the clock tree and repair
-settings (`runs/grade_first_pass.rst`). Its bench runs, coverage, mutants and
+settings (`runs/grade_first_pass.rst`). On the RTL of the rotating backlog
+search its clock tree is built from BUFx8 and BUFx12f at a 45 ps aim
+(`runs/completion_order.rst`). Its bench runs, coverage, mutants and
 regression pass on its RTL.
 
-The grade's RTL is frozen at commit 4dc40ac: the B0 RTL with no patch of
-the grade's own (`rtl_1g/`), S = 198.45 um (A0's outline, 53.4% over the L at
-synthesis) and a die of 39,382 um2. A later RTL change needs a reason from a
-report, a review or a failing test. A0, B0 and the grade are unchanged: `make
-signoff` checks that they rebuild to the netlists and DEF of release 1.2
-(`make check-rebuild`).
+The grade's RTL is the B0 RTL with no patch of the grade's own (`rtl_1g/`),
+with S = 198.45 um (A0's outline, 53.5% over the L at synthesis) and a
+die of 39,382 um2. A change of the RTL needs a reason from a report, a review
+or a failing test, as the rotating backlog search had (DR-37). `make signoff`
+checks that all six layouts rebuild to the netlists and DEF whose digests
+`signoff/layouts.sha256` records (`make check-rebuild`), and `make
+layout-digest` writes that file from a build whose layout inputs equal a
+commit.
 
 The grade is a drop-in for A0. `make handoff` builds its folder
 (`build/handoff/1g`) beside A0's and B0's with the same views, and
@@ -266,7 +281,8 @@ delay, power, the timing models, and the 520 us bound. Every hand-off folder
 holds the layout's spare-cell map (`spare_map.json`, `make spare-map`), from
 which the grade's next metal-only change starts.
 
-Release 1.4 was commit 7e15457 (`runs/release_1.4.rst`), release 1.3 was
+Release 1.5 was commit b69f933 (`runs/release_1.5.rst`), release 1.4 was
+commit 7e15457 (`runs/release_1.4.rst`), release 1.3 was
 commit dc30aa9 (`runs/release_1.3.rst`), release 1.2 was commit bf94af6
 (`runs/release_1.2.rst`), release 1.1 was commit 1496856
 (`runs/release_1.1.rst`) and release 1.0 was commit d9e6825
@@ -294,7 +310,7 @@ needs and is not part of the repository.
 | `constraints/` | the SDC for the func and shift modes, of A0 and B0 and of the 1.0 GHz grade |
 | `flow/`, `scripts/` | the layout scripts (floorplan, grid, placement, scan, spares, clock tree, routing, ECO, hand-off views) and the project's own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | the sign-off configurations of A0, B0, B1, C0, the 1.0 GHz grade and grade B1, the digests of releases 1.1, 1.2, 1.4 and 1.5, and the locked limits (of the 900 MHz block, of C0 and of the 1.0 GHz grade) |
+| `signoff/` | the sign-off configurations of A0, B0, B1, C0, the 1.0 GHz grade and grade B1, the digests of the present layouts and of releases 1.1, 1.2, 1.4 and 1.5, and the locked limits (of the 900 MHz block, of C0 and of the 1.0 GHz grade) |
 | `tests/` | the bad cases of the project's checks and the planted faults of the sign-off configurations |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -321,4 +337,4 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make power-estimate-c0 STAGE=5_cts C0_ACTIVITY=FILE` | the flow's power estimate of a C0 stage database on a workload activity file of the sign-off's form |
 | `make handoff` | GDS, abstract LEF, timing models, netlist, SPEF, stand-alone SDC, spare-cell map and a manifest of A0, B0, B1, the grade, grade B1 and C0, with the drop-in check of both grade layouts and C0 against A0 |
 | `make dropin-check`, `make dropin-check-c0`, `make spare-map` | the drop-in check of the grade and of C0 against A0, and the spare-cell map of each layout |
-| `make signoff` | every result of A0, B0, B1, C0, the grade and grade B1 rebuilt from a clean checkout, then the sign-off command on the six configurations (two side by side), the project's own checks with C0's unit proofs, the hand-off with the drop-in checks, the rebuild check against releases 1.2, 1.4 and 1.5 and the regression |
+| `make signoff` | every result of A0, B0, B1, C0, the grade and grade B1 rebuilt from a clean checkout, then the sign-off command on the six configurations (two side by side), the project's own checks with C0's unit proofs, the hand-off with the drop-in checks, the rebuild check against `signoff/layouts.sha256` and the regression |
