@@ -544,8 +544,9 @@ their sign-off).
      - high
      - The tracker passes waiting entries in tag order, starting after the
        one passed last, so a done write waits behind at most JOIN_ENTRIES - 1
-       others in the tracker (Yelm-RPE specification, Join tracker; Yelm-RPE
-       interface manual, Completion). Every stepping carries the change.
+       other waiting writes in the tracker (Yelm-RPE specification, Join
+       tracker; Yelm-RPE interface manual, Completion). Every stepping
+       carries the change.
      - ``+test=backpressure`` (its completion test under load) on every
        RTL at both periods: tag 207 completes 1,506 to 1,747 cycles after its
        sub-acknowledgment, behind 141 to 153 others (``make regress``).

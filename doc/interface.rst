@@ -201,12 +201,17 @@ host takes the completion. While JOIN_ENTRIES writes are in progress,
 context can wait for the host, so with ``host_cpl_ready`` low at most
 JOIN_ENTRIES + 4 descriptors are accepted.
 
-A write whose messages are all acknowledged or timed out completes behind at
-most JOIN_ENTRIES + 3 other completions, whatever new writes arrive. Done
-writes that wait for the completion unit are taken in write-tag order,
-starting after the tag taken last and wrapping, so at most JOIN_ENTRIES - 1
-of them go ahead of it, besides the four completions that may already have
-read their context.
+A write that ends with an accepted sub-acknowledgment, its extents all looked
+up before, completes behind at most JOIN_ENTRIES + 10 other completions taken
+after that acceptance, whatever new writes arrive. The write is done in the
+join tracker at most 7 cycles after the acceptance, and up to then at most 10
+completions are in the completion unit or passed to it, because the unit takes
+one only while it holds three or fewer. Done writes that wait for the
+completion unit are then taken in write-tag order, starting after the tag
+taken last, or after tag 0 once none has waited, and wrapping, so at most
+JOIN_ENTRIES - 1 of them go ahead of it, and one more that is done just after
+it can pass without waiting. The bound is given only for writes that end this
+way, because a timeout reaches the ports only as the completion.
 
 Replica header
 --------------

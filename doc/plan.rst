@@ -744,13 +744,16 @@ write whose extents all missed is therefore done at its last increment, and
 one whose last extent missed waits for its earlier hits. Two entries can
 become done in one cycle. Each entry therefore has a done flag, and one done
 entry per cycle is passed to the completion unit over ``done_valid`` and
-``done_ready``. A done entry that can't pass at once waits, and the waiting
-entries are passed in tag order, starting after the one passed last and
-wrapping. IN gives each new write the lowest free tag, so a search from tag 0
+``done_ready``. A done entry that can't pass at once waits. The backlog
+register takes the waiting entries one at a time in tag order, starting after
+the tag that it holds and wrapping, and it holds tag 0 once no entry waits.
+IN gives each new write the lowest free tag, so a search from tag 0 alone
 would pass a waiting high tag for as long as new writes complete. With the
 rotating search a waiting entry is passed after at most JOIN_ENTRIES - 1
-others. The search reads only the waiting flags and the register of the tag
-passed last, outside the update loop. Every increment reaches the tracker at edge 4 and the earliest
+other waiting entries, and at most one entry more passes it without waiting,
+in the cycle after it began to wait with the backlog register empty. The
+search reads only the waiting flags and the backlog register's tag, outside
+the update loop. Every increment reaches the tracker at edge 4 and the earliest
 decrement for its headers at edge 13, so pending never goes below 0. A tag is
 released only after the completion has read the write's context, which follows
 the last sub-acknowledgment or timeout of its messages, so no live entry

@@ -42,6 +42,77 @@ test under load:
      - 1,506 cycles, 141
      - 1,556 cycles, 146
 
+Bound at the ports
+------------------
+
+The interface manual first gave JOIN_ENTRIES + 3 as the most completions
+ahead of a done write: the four that the completion unit can hold and the
+JOIN_ENTRIES - 1 waiting writes that the tracker can pass. That count starts
+when the write's entry is done, which no port shows, and it leaves out the
+completions that the tracker passes between the acceptance of the last
+sub-acknowledgment and that update. A legal sequence without holds has four
+completions in the unit at the acceptance (edge A), one passed at A + 2, the
+entry done at A + 3 behind a taken backlog register, and then JOIN_ENTRIES - 1
+passed from the backlog, 212 in all against the 211 stated.
+
+The bound now counts from the acceptance. The longest path from it to the
+tracker's update, read from the RTL of commit 665d4f8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - edge, no holds
+     - edge, longest
+   * - word accepted, into A-IN or into the skid
+     - A
+     - A
+   * - word ahead leaves A-IN (it was held once before A, at most twice in all)
+     - none
+     - A + 2
+   * - word leaves A-IN for A-RD (held at most twice: a waiting timeout event,
+       then a forced pointer read)
+     - A + 1
+     - A + 5
+   * - A-MAT decrement in the tracker's register
+     - A + 2
+     - A + 6
+   * - entry done, or waiting behind the backlog register
+     - A + 3
+     - A + 7
+
+The completion unit takes a completion only while it holds three or fewer,
+so at most 3 + 7 = 10 completions are in it or passed to it by edge A + 7.
+After that at most JOIN_ENTRIES - 1 waiting writes go ahead in tag order.
+One more can pass without waiting, in the cycle after the entry began to
+wait with the backlog register empty, because a done entry then goes
+straight to the completion unit. The bound at the ports is therefore
+JOIN_ENTRIES + 10 (218). Writes that end with a timeout are left out, since
+a timeout shows at the ports only as the completion.
+
+The backlog register takes tag 0 whenever no entry waits, so the last two
+terms reach JOIN_ENTRIES together only for tag 0. For every other tag the
+bound is JOIN_ENTRIES + 9. A directed simulation of the tracker alone with
+JOIN_ENTRIES = 8 (the simulator, on the RTL of commit 665d4f8, kept outside
+the repository) shows the case. Tag 0 waits from cycle 27, tag 7 passes
+without waiting at that edge, and tags 1 to 7 then pass from the backlog:
+
+::
+
+   cycle 27: handoff tag 7, waiting[0] 1
+   cycle 42: handoff tag 1, waiting[0] 1
+   ...
+   cycle 48: handoff tag 7, waiting[0] 1
+   cycle 49: handoff tag 0, waiting[0] 0
+
+That is JOIN_ENTRIES others, one more than the specification's tracker
+bound as it was worded. The specification (Join tracker) now gives
+JOIN_ENTRIES - 1 other waiting entries and at most one entry more that
+passes without waiting, and DR-37 counts waiting writes. Neither the 7-cycle
+path nor the port bound was measured at the ports. The completion test under
+load gives 141 to 153 completions ahead, within it.
+
 Layouts
 -------
 

@@ -514,3 +514,14 @@ counts global-route edges over the adjusted capacity.
      - 0
      - 0
      - A0 17,233, C0 17,099, grade 17,243 at synthesis
+   * - the join tracker alone at JOIN_ENTRIES 8, directed simulation of
+       tag 0 on the RTL of 665d4f8
+     - ``completion_order.rst``
+     - simulation: tag 0 passed by 8 others while it waited, 7 from the
+       backlog and 1 without waiting
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -66,7 +66,7 @@ specification's macro power, so they are estimates.
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | bench regression | every run passes | random and phase, seeds 1 to 50, the 12 listed runs and the late-acknowledgment run, at 1.111 and 1.000 ns: 226 of 226, and the listed miss failing as listed at both periods | the same on the B0 RTL: 226 of 226, listed miss as listed | random and phase, seeds 1 to 50, the 12 listed runs, the late-acknowledgment run and the three late runs under loss, at 1.111 and 1.000 ns on the B1 RTL: 232 of 232 | B1's runs on the C0 RTL at 1.111 and 1.000 ns: 232 of 232 |
-| completion of a done write under load | behind at most JOIN_ENTRIES + 3 others | tag 207 after 1,683 cycles, 153 completions ahead (1,747 and 152 at 1.000 ns) | 1,506 cycles, 141 ahead (1,556 and 146) | 1,506 cycles, 141 ahead (1,556 and 146) | 1,506 cycles, 141 ahead (1,556 and 146) |
+| completion of a done write under load | behind at most JOIN_ENTRIES + 10 others taken after its last sub-acknowledgment | tag 207 after 1,683 cycles, 153 completions ahead (1,747 and 152 at 1.000 ns) | 1,506 cycles, 141 ahead (1,556 and 146) | 1,506 cycles, 141 ahead (1,556 and 146) | 1,506 cycles, 141 ahead (1,556 and 146) |
 | planted faults of the acknowledgment match | each caught | 3 of 3 | none entered | 3 of 3, and the restored allocator caught by the late run under loss | 3 of 3, the restored allocator caught by the late run under loss, and a gate that drops a load case caught by the unit proof |
 | late sub-acknowledgment bound | 580 us (A0, B0), 520 us (grade) | held while every acknowledgment returns (copies dropped at 580.0 and 579.1 us, alias at 582.5 us); fails with losses, see Status | the same | held with losses: copies dropped at 580.0 and 579.1 us, alias at 582.5 us, every lap at least 1,024 cycles with 1 in 10,000, 1 in 1,500 lost and 297 entries held live | held with losses, as B1 |
 
@@ -100,7 +100,7 @@ The 1.0 GHz grade and grade B1:
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100% of lines, 99.7% of branches |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | bench regression | every run passes | the same on the grade's RTL: 226 of 226, listed miss as listed | the same B1 RTL at 1.000 ns (in the B1 column) |
-| completion of a done write under load | behind at most JOIN_ENTRIES + 3 others | 1,556 cycles at 1.000 ns, 146 completions ahead | as B1 at 1.000 ns |
+| completion of a done write under load | behind at most JOIN_ENTRIES + 10 others taken after its last sub-acknowledgment | 1,556 cycles at 1.000 ns, 146 completions ahead | as B1 at 1.000 ns |
 | planted faults of the acknowledgment match | each caught | 3 of 3 | 3 of 3, and the restored allocator caught by the late run under loss |
 | late sub-acknowledgment bound | 580 us (A0, B0), 520 us (grade) | held while every acknowledgment returns (520.0 and 519.2 us, alias at 524.3 us); fails with losses | held with losses: 520.0 and 519.2 us, alias at 524.3 us, every lap at least 1,024 cycles |
 
@@ -123,9 +123,10 @@ release has been cut from these layouts. Release 1.5 (commit b69f933,
 block is one flat level, so flat timing across a hierarchy does not arise.
 
 Every stepping carries the rotating backlog search of the join tracker
-(DR-37, `doc/plan.rst`, Join tracker). A write whose messages are all
-acknowledged or timed out completes behind at most JOIN_ENTRIES + 3 other
-completions, whatever new writes arrive (`doc/interface.rst`, Completion).
+(DR-37, `doc/plan.rst`, Join tracker). A write that ends with an accepted
+sub-acknowledgment completes behind at most JOIN_ENTRIES + 10 other
+completions taken after that acceptance, whatever new writes arrive
+(Yelm-RPE interface manual, Completion).
 The change added 502 cells to A0's synthesis, and A0, the grade and C0 were
 laid out again. B0 is again the two respin scripts on the routed A0 database,
 and B1 and grade B1 the allocator respin on the routed B0 and grade
